@@ -1,0 +1,42 @@
+// Register port and register file
+module cir_regs (
+  input  logic         reg_clk,
+  input  logic         reg_rst_n,
+  input  logic         reg_core_down,
+  input  logic         cfg_req,
+  input  logic         cfg_we,
+  input  logic [7:0]   cfg_addr,
+  input  logic [31:0]  cfg_wdata,
+  output logic         cfg_ack,
+  output logic [31:0]  cfg_rdata,
+
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  output logic         start_pulse,
+  output logic         stop_pulse,
+  output logic [9:0]   symbols_m1,
+  output logic [3:0]   loop_kp,
+  output logic [3:0]   loop_ki,
+  output logic         loop_en,
+  output logic         trk_override,
+  output logic [9:0]   trk_override_lag,
+  output logic [126:0] code_nz,
+  output logic [126:0] code_sgn,
+
+  input  logic         running,
+  input  logic         image_done_event,
+  input  logic         overrun_event,
+  input  logic         stream_gap_event,
+  input  logic         loop_slip_event,
+  input  logic         held0,
+  input  logic         held1,
+  input  logic         image_sel,
+  input  logic         ref_valid,
+  input  logic [7:0]   overflow_count,
+  input  logic [7:0]   dropped_count,
+  input  logic [9:0]   peak_lag,
+  input  logic [16:0]  peak_mag,
+  input  logic [15:0]  loop_phase,
+  input  logic [15:0]  loop_freq
+);
+endmodule
