@@ -3,19 +3,22 @@ Lakeside-CIR interface
 
 This document specifies what you see at the ports and registers of ``cir``.
 It is written to be verified from. The reference model in ``model/`` follows
-it word for word, and where the two disagree this document is right.
+it, and where the two disagree this document is right.
 
 Ports
 -----
 
 Every input port is captured by a register of its own clock and every output
-is driven by one, with no logic between.
+is driven by one, with no logic between. The one exception is
+``rd_rsp_ready``, which selects the load of the response output register
+through one gate, because a beat leaves at the same edge at which it is
+accepted.
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Dir
+     - Direction
      - Width
      - Clock
      - Edge
@@ -61,8 +64,8 @@ is driven by one, with no logic between.
      - 16
      - ``adc_clk``
      - west
-     - Eight sign samples; bit 2j is the I sign and bit 2j+1 the Q sign of
-       sample j, sample 0 being the earliest
+     - Eight sign samples. Bit 2j is the I sign and bit 2j+1 the Q sign of
+       sample j, sample 0 being the earliest.
    * - ``smp_valid``
      - in
      - 1
@@ -152,7 +155,7 @@ is driven by one, with no logic between.
      - 8, 8
      - all
      - north
-     - Scan chain ends; ``scan_out`` is low until chains are stitched
+     - Scan chain ends. ``scan_out`` is low until the chains are stitched.
 
 Both handshakes that use valid and ready transfer a beat at a rising edge of
 ``core_clk`` at which valid and ready are both high.
@@ -161,7 +164,7 @@ Correlation
 -----------
 
 Samples are signs: a bit of 0 stands for +1 and a bit of 1 for -1. The code
-has 127 positions. Position p holds ``nz[p]`` and ``sgn[p]``; its value is 0
+has 127 positions. Position p holds ``nz[p]`` and ``sgn[p]``. Its value is 0
 when ``nz[p]`` is 0, +1 when ``nz[p]`` is 1 and ``sgn[p]`` is 0, and -1 when
 both are 1.
 
@@ -210,9 +213,10 @@ one step per word:
 F[n] is the loop frequency and D[n] the proportional correction seen by word
 n. A loop reset at word n sets phase[n], the frequency and the pending
 correction to 0, and the two following words rotate with table(0):
-P(n+1) = P(n+2) = table(0). The reset word itself keeps its own P(n). The loop is reset while the block is not running (see
-Control), at the symbol boundary at which a start takes effect, and at the
-first word after every gap.
+P(n+1) = P(n+2) = table(0). The reset word itself keeps its own P(n). The
+loop is reset while the block is not running (see Control), at the symbol
+boundary at which a start takes effect, and at the first word after every
+gap.
 
 Accumulation
 ------------
@@ -221,7 +225,7 @@ A running block accumulates images of N symbols (``SYMBOLS``). In the first
 symbol of an image the rotated value is written as it is (sign-extended). In
 every later symbol it is added with saturation to 16 bits signed:
 ``acc = sat16(acc + r)`` for I and Q alike. Lag tau of image h is kept in
-bank ``tau mod 8`` at word ``{h, tau div 8}``; words 127 and 255 of every
+bank ``tau mod 8`` at word ``{h, tau div 8}``. Words 127 and 255 of every
 bank are never written.
 
 Peak tracker
@@ -232,7 +236,8 @@ Over every accumulated symbol each lane keeps the largest
 A later lag replaces it only when strictly larger. At the end of the symbol
 the lanes are compared: the largest magnitude wins, and among equals the
 lowest lag. With the tracked-lag override on, the winner is instead the value
-written at the override lag.
+written at the override lag. The override lags 1016 to 1023 name no written
+word; lane ``lag mod 8`` then reports the value it wrote at m = 0.
 
 The winner of symbol s takes effect at the boundary of symbol s+2: its lag
 becomes the tracked lag and its I and Q become the reference, and the
@@ -243,14 +248,14 @@ A gap, a stop and a start clear the reference.
 Phase detector and loop filter
 ------------------------------
 
-The reference (I, Q) is normalised once per symbol to 5-bit signed values.
+The reference (I, Q) is normalized once per symbol to 5-bit signed values.
 With b the bit length of ``max(|I|, |Q|)`` and ``sh = max(0, b - 4)``:
 ``nI = I >>> sh`` and ``nQ = Q >>> sh``.
 
 At the tracked word (m equal to the tracked lag div 8) of a symbol that adds
 to an image (not the first symbol of the image), with the reference valid and
 the loop enabled, the detector takes the rotated value (rI, rQ) of the tracked
-lane:
+lane, which is lane ``tracked lag mod 8``:
 
 .. code-block:: text
 
@@ -263,15 +268,17 @@ by word w+4, where w is the tracked word. So P(w+6) is the first phasor that
 carries the correction. This holds because the block pauses its input FIFO
 reads for two core cycles before it reads the tracked word, which keeps the
 tracked word and the six words after it in consecutive cycles at the full
-input rate. If that ever fails, status bit ``LOOP_SLIP`` is set.
+input rate. Status bit ``LOOP_SLIP`` is set if any of the four reads after
+such a tracked word did not follow in consecutive cycles. The correction may
+then reach an earlier word, and the images are outside this specification.
 
 Image control
 -------------
 
 An image starts at a symbol boundary while the block is running and no image
 is in progress, in half ``next`` (0 after reset), provided that half is not
-held. If it is held, the symbol is skipped and ``OVERRUN`` is set; the next
-image starts at the first boundary after the half is freed. An image
+held. If it is held, the symbol is skipped and ``OVERRUN`` is set, and the
+next image starts at the first boundary after the half is freed. An image
 completes after its N-th symbol has been written: ``rd_img_done`` pulses for
 one cycle, ``rd_img_sel`` shows its half, that half is held, and ``next``
 becomes the other half.
@@ -279,6 +286,8 @@ becomes the other half.
 A gap while an image is in progress abandons it: no ``rd_img_done``, status
 ``STREAM_GAP`` is set, and the next image starts at the first boundary after
 127 fresh words (k = 126). The abandoned half is not held and is used next.
+An image whose last word the core has already read completes, even if a gap
+or a stop reaches the core before its ``rd_img_done``.
 
 Every pulse on ``rd_img_release`` frees the older held image. It has no
 effect when no image is held. An image counts as held from the cycle in
@@ -300,10 +309,9 @@ A request names ``{image, lag}``. The response carries the word of bank
 ``lag mod 8`` at ``{image, lag div 8}``. Lags 1016 to 1023 return zero.
 Responses come in request order, one for each request. Bank reads use only
 the cycles in which accumulation leaves the read port idle. A read of the
-word that the write port writes in the same cycle waits for the next idle
-cycle, so it returns either the value before or after that write; for the
-image under accumulation the order of readout and accumulation is otherwise
-free. A read of a word never written since power-up returns an undefined
+word that the write port writes in the same cycle waits for a later idle
+cycle, so it returns the written value. For the image under accumulation the
+order of a readout and the accumulation of the same word is otherwise free. A read of a word never written since power-up returns an undefined
 value. With ``rd_rsp_ready`` low, reads stop once every place between the
 banks and the port is taken, and ``rd_req_ready`` falls once the request
 queue is full. No response is lost.
@@ -351,8 +359,9 @@ and ignore writes.
    * - 0x06
      - ``FIFO``
      - RO
-     - bits 7:0 overflow count, bits 15:8 words dropped during a core reset;
-       both saturate at 255 and clear on a core reset
+     - bits 7:0 overflow count, bits 15:8 words offered during the last core
+       reset; both saturate at 255. A core reset clears the overflow count
+       and restarts the dropped count at its start
    * - 0x07
      - ``PEAK_LAG``
      - RO
@@ -378,11 +387,13 @@ and ignore writes.
 Control
 -------
 
-Writing ``START`` makes the block running. The start takes effect at the
+Writing ``START`` makes the block running, and ``RUNNING`` reads 1 from then
+on. The start takes effect at the
 first symbol boundary after it reaches the core, where the loop is reset and
 the first image starts. Writing ``STOP`` ends running at once: the image in
-progress is abandoned, held images stay held and the loop is held in reset.
-``START`` while running and ``STOP`` while stopped do nothing; with both bits
+progress is abandoned without a status bit, held images stay held, and every
+word that arrives while the block is stopped resets the loop.
+``START`` while running and ``STOP`` while stopped do nothing. With both bits
 set, ``STOP`` wins.
 
 ``SYMBOLS``, ``LOOP``, ``TRACK`` and the code registers can be written only
@@ -419,9 +430,9 @@ power-up all three resets are asserted together.
        is held afterwards), readout queues and the FIFO read side.
        ``rd_req_ready``, ``rd_rsp_valid`` and ``rd_img_done`` are low during
        it. Within three ``adc_clk`` cycles the sample side stops writing and
-       counts the words it drops; the first word written afterwards carries
-       a gap flag. Within three ``reg_clk`` cycles ``cfg_ack`` is held low;
-       a request still high at the end of the reset is performed then.
+       counts the words it drops. The first word written afterwards carries
+       a gap flag. Within three ``reg_clk`` cycles ``cfg_ack`` is held low,
+       and a request still high at the end of the reset is performed then.
    * - ``adc_rst_n``
      - 4 ``adc_clk`` cycles (32.1 ns)
      - Clears the sample side's control. Words offered during it are not
@@ -430,13 +441,16 @@ power-up all three resets are asserted together.
        progress. The FIFO pointers are not cleared.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles (104.2 ns)
-     - Clears the register port's ``reg_clk`` side; ``cfg_ack`` is low. An
-       access that the core already started completes; the core's
+     - Clears the register port's ``reg_clk`` side, and ``cfg_ack`` is low.
+       An access that the core already started completes. The core's
        registers keep their values.
 
 No reset of one domain clears a flip-flop of another domain asynchronously.
 A domain that keeps running learns of a foreign reset through a two-stage
 synchronizer and blocks its side of the crossing on its own clock.
+
+After a core reset every status field, the tracked lag and ``rd_img_sel``
+read 0.
 
 In ``scan_mode`` the reset synchronizers are bypassed, so the reset ports act
 directly.

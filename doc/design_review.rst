@@ -1,0 +1,154 @@
+Lakeside-CIR design review
+==========================
+
+The plan was reviewed against the *Lakeside-CIR implementation
+specification* before design work began. The review worked concrete cases
+through the plan and recomputed its budgets, and each finding below is a
+fault shown by a failing case. Findings DR1 to DR8 come from the first review
+of the plan. Findings R2-1 to R2-6 come from a second review of the revised
+plan. Every fix is in *Lakeside-CIR plan* and *Lakeside-CIR interface*.
+
+The last column names the bench test, script or flow run that covers each
+finding. Bench tests are the named runs of the self-checking testbench. A run
+marked as not yet built belongs to a later stage of the flow and has not been
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 36 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - In the first image after reset, the phase detector compares with a
+       bank word that was never written, and the unknown or stale value
+       corrupts the loop integrator for good.
+     - High
+     - The loop's proportional and integral updates are held in the first
+       symbol of every image and until the reference is valid.
+     - Bench test ``first_image``, and the four-state Icarus run (project
+       script, not yet built)
+   * - DR2
+     - A gap in the sample stream (a short sample-side reset or one cycle of
+       ``smp_valid`` low) shifts the lag frame for the rest of the image and
+       gives a false early peak.
+     - High
+     - A gap abandons the image in progress and sets ``STREAM_GAP``. The
+       FIFO carries a gap flag on the first word after a gap, and a new
+       image starts after 127 fresh words. The pointer rule is replaced by
+       the one in R2-2.
+     - Bench tests ``gaps``, ``overflow`` and ``resets`` (sample-side reset)
+   * - DR3
+     - With short images and a slow reader, the next image overwrites the
+       image being read, and the last responses are wrong with no mark.
+     - Medium
+     - A completed image is held until ``rd_img_release``. If both halves
+       are held, accumulation skips symbols and sets ``OVERRUN``.
+     - Bench test ``hold_overrun``
+   * - DR4
+     - A reset on one side leaves the port on the other side open, so
+       ``cfg_ack`` rises during a core reset and sample words enter the FIFO
+       after it.
+     - Medium
+     - The domain behind the port learns of the reset through a two-stage
+       synchronizer and blocks its side on its own clock, as revised in
+       R2-2. The minimum reset lengths include that delay.
+     - Bench tests ``resets`` and ``reset_min``
+   * - DR5
+     - Readout reads are issued with ``rd_rsp_ready`` low and nowhere to put
+       the responses, so a response is lost and the engine waits forever.
+     - Medium
+     - A bank read is issued only while a response credit is free, one
+       credit per place between the read data register and the port.
+       ``rd_req_ready`` falls when the queue is full.
+     - Bench test ``backpressure``
+   * - DR6
+     - The tracked lag arrives after the next symbol's early lags, so a peak
+       that moves across lanes gives a symbol with no detector sample or
+       with two.
+     - Medium
+     - The tracked lag is double-buffered. The result of symbol N takes
+       effect at the first word of symbol N+2, in the RTL and the model.
+     - Bench test ``loop``
+   * - DR7
+     - The detector's cycle carries the wire from the macro pins, an 8:1
+       select and a wide cross product, about 2 ns over the period at the
+       slow corner.
+     - High
+     - The reference is captured by the tracked lane's peak tracker and
+       reaches the loop over a pipelined path once per symbol. The lane
+       select is static within a symbol and the detector's operands are
+       9 and 5 bits.
+     - Placed timing of the detector's cycle (placement run), and the
+       loop-latency check (project script, not yet built)
+   * - DR8
+     - Clocking the SRAM input registers from a later tap moves the SRAM
+       hold shortfall to those registers' own inputs and scan inputs.
+     - Medium
+     - Delay cells at the SRAM input pins, about two
+       ``sg13g2_dlygate4sd3_1`` each, and enables straight from registers.
+     - Hold at both corners in both modes after the clock tree (not yet
+       built)
+   * - R2-1
+     - After the tracked lag changes, the detector compares the new lag's
+       output with the old lag's reference.
+     - High
+     - Each lane keeps the accumulated I and Q together with its peak lag.
+       The winner's lag and value travel together and both take effect at
+       the start of symbol N+2.
+     - Bench test ``loop``
+   * - R2-2
+     - A reset of one domain asynchronously clears flops that feed running
+       logic in another domain. Examples are a register strobe with mixed
+       bits, a FIFO read pointer cleared in mid-cycle and ``cfg_ack``
+       dropped asynchronously.
+     - High
+     - No reset clears another domain's flops asynchronously.
+       ``core_rst_n`` reaches the sample and register sides through plain
+       two-stage synchronizers that block those sides on their own clocks.
+       The register port's held address and data have no reset and load
+       only at the start of a transfer, and the core's held read data has no
+       reset. The FIFO write pointer is cleared synchronously while the core
+       is in reset and never by ``adc_rst_n``. The core sees a sample-side
+       reset only as a gap flag in order with the words.
+     - Bench tests ``resets`` and ``reset_min``
+   * - R2-3
+     - SRAM hold at the slow corner is checked only on the aged view, so a
+       new part can miss hold by about 61 ps.
+     - Medium
+     - Hold is also checked and repaired at the slow corner with the
+       unscaled kit Liberty, in both modes, with the same derates and
+       uncertainty, beside the aged run. The rule is in the plan.
+     - Hold run on the unscaled slow view after the clock tree (not yet
+       built)
+   * - R2-4
+     - The readout output budget of 2.327 ns was spent on clock offset from
+       the mean, which assumes that the ranging engine's clock is late by
+       this block's mean insertion.
+     - High
+     - The ``rd_`` outputs are constrained from the ``core_clk`` port with
+       no credit for mean latency. The ``rd_`` output registers are clocked
+       from an early branch with a stated maximum insertion.
+     - Port timing in mode ``func``, and the early branch with the clock
+       tree (not yet built)
+   * - R2-5
+     - ``rd_img_release`` did not say which image it frees when both are
+       complete.
+     - Medium
+     - One held flag per image. Each release pulse frees the older held
+       image, an image counts as held from the cycle of its
+       ``rd_img_done`` pulse, and a release with nothing held does nothing.
+     - Bench test ``hold_overrun``
+   * - R2-6
+     - The word at which a loop correction takes effect depended on where
+       the idle cycles fall.
+     - Medium
+     - FIFO reads pause for two core cycles before a tracked word that
+       updates the loop, so the tracked word and the six after it are read
+       in consecutive cycles and the correction always reaches word w+6.
+       ``LOOP_SLIP`` is set if it ever does not.
+     - Bench tests ``workload`` and ``loop``, in which ``LOOP_SLIP`` stays
+       clear and the images match the model, which uses the same rule

@@ -1,0 +1,652 @@
+Lakeside-CIR plan
+=================
+
+Lakeside-CIR accumulates the channel impulse response of a UWB preamble for
+the ranging engine. The AFE deserializer delivers one 16-bit word of eight
+sign samples (I and Q) in every ``adc_clk`` cycle, which is 998.4 Msample/s
+at two samples per chip, with valid and no backpressure. The words cross into
+``core_clk`` through an asynchronous FIFO. Eight correlation lanes each hold
+one sample position of the last 127 words, correlate it against the
+127-position ternary code and rotate the result by the phasor of the carrier
+loop. Each lane then accumulates its lags by read-modify-write into its own
+SRAM bank. The banks hold two images of 1016 lags, so the ranging engine can
+read one image through the readout port while the other accumulates. A peak
+tracker finds the strongest lag of every symbol, and the carrier loop tracks
+the carrier offset at that lag. A register port on its own clock sets the
+code, the loop gains and the image length.
+
+What you see at the ports and registers is specified in *Lakeside-CIR
+interface*. This plan describes how the block is built to meet it and the
+targets of the *Lakeside-CIR implementation specification*.
+
+The block is implemented flat as one level, ``cir``, in IHP SG13G2. At about
+32,000 cells and eight macros it is expected to place and route in about an
+hour, so a partition into lanes would add abstracts and a second sign-off
+level without saving run time.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - Input FIFO
+     - ``adc_clk``, ``core_clk``
+     - 16 entries of 17 bits (16 sample bits and a gap flag), Gray pointers,
+       two-stage synchronizers
+   * - Control
+     - ``core_clk``
+     - Word counting, symbol and image state, the word bundle for the lanes,
+       slot and write-address signals for the readout
+   * - Lane window
+     - ``core_clk``, gated
+     - 127 entries of I and Q (254 flops), shifted only in an active cycle
+   * - Sum trees
+     - ``core_clk``
+     - Ternary-weighted sums of I and Q over all code positions, two stages,
+       8-bit results
+   * - Rotator
+     - ``core_clk``
+     - Complex multiply by the phasor, two stages, 9-bit results
+   * - Read-modify-write
+     - ``core_clk``
+     - Read on port A, saturating 16-bit add of I and Q, write on port B
+   * - Peak tracker
+     - ``core_clk``
+     - Largest ``|I| + |Q|`` of each lane per symbol and the compare across
+       lanes
+   * - Carrier loop
+     - ``core_clk``
+     - Phase detector at the tracked lag, proportional-integral filter, NCO,
+       phasor table
+   * - Readout
+     - ``core_clk``
+     - Request and response skid buffers, a request queue of four, bank reads
+       in free slots, response credits
+   * - Register port
+     - ``reg_clk``, ``core_clk``
+     - Four-phase handshake and the register file
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Setup, hold uncertainty
+     - Contents
+   * - ``core_clk``
+     - 137.25 MHz
+     - 7.2859 ns
+     - 0.2186, 0.05 ns
+     - FIFO read side, lanes, banks, loop, peak tracker, register file,
+       readout
+   * - ``adc_clk``
+     - 124.8 MHz
+     - 8.0128 ns
+     - 0.2404, 0.05 ns
+     - Sample input registers and FIFO write side
+   * - ``reg_clk``
+     - 38.4 MHz
+     - 26.0416 ns
+     - 0.7813, 0.05 ns
+     - Register port handshake
+
+The three clocks are mutually asynchronous in mode ``func``. In mode
+``shift`` all three clock ports are driven at 20 MHz (50 ns, setup uncertainty
+1.5 ns) from one tester clock, in phase, with ``scan_mode`` and ``scan_en``
+at 1. No other mode is timed. The SDC names each clock after its port in both
+modes.
+
+Each mode's SDC sets derates of 5 % early and late on cells and nets. Clock
+network cells get a further 3 % either way at every corner, so their late
+derate is 1.05 x 1.03 and their early derate 0.95 x 0.97. The slow corner's
+Liberty for the standard cells and the SRAM is derived at build time from the
+installed kit with every delay table scaled by 1.06 for 15-year aging, and
+the kit itself stays unedited. The SDC sets a maximum transition of 0.6 ns on
+data and 0.3 ns on clock paths. Hold is checked and repaired at the fast
+corner and at the slow corner, on the aged view and also on the unscaled kit
+Liberty, in both modes and with the same derates and uncertainty. The
+unscaled check is needed because a new part is faster than the aged view and
+can miss hold where the aged view passes.
+
+Every domain has its own active-low reset port. Each port goes through
+``cir_reset_sync`` (asynchronous assertion, release through two stages,
+bypassed when ``scan_mode`` is 1) and clears only its own domain. No reset of
+one domain clears a flip-flop of another domain asynchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - How the other domains see it
+   * - ``core_rst_n``
+     - The core, including the FIFO read pointer
+     - A plain two-stage ``cir_sync`` without reset carries it into
+       ``adc_clk`` as ``adc_core_down`` and into ``reg_clk`` as
+       ``reg_core_down``. While ``adc_core_down`` is high the sample side
+       writes nothing, counts the words offered and clears the FIFO write
+       pointer synchronously. While ``reg_core_down`` is high ``cfg_ack`` is
+       held low.
+   * - ``adc_rst_n``
+     - The sample side's control, not the FIFO write pointer
+     - The core sees it only as the gap flag on the next word written, in
+       order with the words.
+   * - ``reg_rst_n``
+     - The register port's ``reg_clk`` side
+     - The core sees only the request fall, as in a normal handshake.
+
+The register port's held address, write data and write enable have no reset
+and load only at the start of a transfer (``cfg_req`` high while its
+registered copy is low). The core's held read data also has no reset, so a
+reset never changes data under the other side. The minimum length of each
+reset is in *Lakeside-CIR interface*, section Resets. It covers the
+synchronizers that the reset passes and the handshake it must clear, four
+cycles of the slowest clock involved.
+
+Lag mapping and pipeline
+------------------------
+
+A lag is tau = 8m + j, with m from 0 to 126 and j from 0 to 7. Lane j
+computes every lag with tau mod 8 = j, so its window holds sample j of the
+last 127 words and its bank holds those 127 lags of both images. Bank j
+keeps lag 8m + j of image h at word {h, m}. Words 127 and 255 are never
+written, and a readout of lags 1016 to 1023 returns zero without a bank
+read.
+
+A word read from the FIFO in core cycle c moves through the core as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Registers loaded
+   * - End of c
+     - S0
+     - FIFO output register (valid, word, gap flag)
+   * - End of c+1
+     - S1
+     - Word bundle from the control (valid, the lane's two sample bits,
+       accumulate, first symbol, image half, m, loop reset)
+   * - End of c+2
+     - S2
+     - Lane window shift on the gated clock
+   * - End of c+3
+     - S3
+     - First sum-tree stage
+   * - End of c+4
+     - S4
+     - Correlator outputs S_I and S_Q, and the bank's port A address for an
+       accumulated word
+   * - End of c+5
+     - S5
+     - Rotator products, and the SRAM captures the port A read
+   * - End of c+6
+     - S6
+     - Rotated values rot_i and rot_q, and the read data register loads
+       ``A_DOUT``
+   * - End of c+7
+     - S7
+     - Write data with the port B address and enable, and the loop's
+       detector register
+   * - End of c+8
+     -
+     - SRAM write on port B, loop filter registers, the peak tracker's
+       compare register
+   * - End of c+9
+     -
+     - NCO phase and phasor table register
+
+The write data is the rotated value, sign-extended, in the first symbol of an
+image and ``sat16(old + r)`` in every later symbol. For the word with m = 126
+read in cycle c, each lane's symbol result is valid during cycle c+10.
+
+A free slot is a cycle in which no accumulated word is in S3, so port A is
+idle in every lane at once. A readout read issued in free cycle t loads the
+port A address at the end of t, the SRAM reads at the end of t+1, and the
+read data register holds the word from the end of t+2. The accumulated word
+that is in S6 during t writes at the end of t+1, the same edge as that read,
+so a readout read of that word waits for the next free slot. One credit
+exists for every place between the read data register and the port, and a
+read is issued only while a credit is free.
+
+Eight lags per active cycle give 8 x 137.25 = 1,098 Msample/s against the
+998.4 Msample/s delivered, so about 9.1 % of the core cycles are free slots
+at the full input rate.
+
+Carrier loop
+------------
+
+The loop takes the rotated value of the lane and word that hold the tracked
+lag and compares it with a reference, the accumulated value at that lag.
+Each lane's peak tracker keeps the accumulated I and Q together with its
+peak lag during symbol N. The winner's lag and value travel together to the
+loop over a pipelined path, and both take effect at the start of symbol N+2,
+because the compare across lanes ends after the early lags of symbol N+1
+have passed the lane select. The reference is normalized once per symbol to
+5-bit I and Q, so the detector multiplies the 9-bit rotated value by 5-bit
+operands and gives a 15-bit error. The lane select changes only at a symbol
+boundary, together with the reference, so it is static within a symbol.
+
+The proportional and integral updates are made only in a symbol that adds to
+an image and only while the reference is valid. A start, a stop and a gap
+clear the reference. It becomes valid again when the winner of the first
+symbol accumulated after them takes effect, two symbols later.
+
+The loop must deliver the new phasor to every rotator within six cycles of
+the correlator output. Counting from the correlator output register at the
+end of c+4, with the tracked word read in cycle c, the cycles are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop cycle
+     - Core cycle
+     - Work
+     - Register at the end
+   * - 1
+     - c+5
+     - Rotator products
+     - Product registers
+   * - 2
+     - c+6
+     - Sums, rounding and shift
+     - rot_i, rot_q
+   * - 3
+     - c+7
+     - Wire from the tracked lane, lane select, two 9 x 5 bit products and
+       their difference
+     - Detector error e
+   * - 4
+     - c+8
+     - Shifts by ``KP`` and ``KI``, saturating add to F
+     - Correction D, frequency F
+   * - 5
+     - c+9
+     - NCO add of F and D, phasor table lookup
+     - NCO phase, phasor table register
+   * - 6
+     - c+10
+     - Wire run to the eight lanes
+     - Distribution register at each rotator
+
+The word read in cycle c+6 is in S4 during c+11 and is the first to rotate
+with the new phasor. This schedule holds only if the tracked word and the
+six words after it are read in consecutive cycles. To make sure of it, the
+control pauses FIFO reads for two core cycles before a tracked word that
+updates the loop. The FIFO then holds enough words to read seven in a row at
+the full input rate, and the correction always reaches word w+6. Status bit
+``LOOP_SLIP`` is set if it ever does not. The reference model applies the
+same rule.
+
+The NCO advances once per word by F plus any pending correction, so the
+phasor changes in every active cycle and the eight lanes of one word always
+share one phasor.
+
+Memories
+--------
+
+Each lane has one ``RM_IHPSG13_2P_256x32_c2_bm_bist`` behind the wrapper
+``cir_bank``. The macro is 702.83 x 136.97 um (96,267 um2, 770,133 um2 for
+eight). Port A reads, port B writes, and both run on ``core_clk``. The wrapper
+ties ``A_DIN`` and ``A_BM`` low, ``B_BM`` high, every BIST input low and
+``A_DLY`` and ``B_DLY`` high. I is kept in bits 15:0 and Q in bits 31:16.
+
+Every pin is on Metal2 along the bottom edge. Data bits 0 to 15 lie between
+x = 2 and 300 um and bits 16 to 31 between x = 410 and 700 um, at a pitch of
+17.7 um. Addresses and controls lie between x = 315 and 390 um. The I adder
+is therefore placed under the west half of the macro and the Q adder under
+the east half. Metal1 to Metal4 are blocked over the macro and Metal5 runs
+horizontally across it, so no signal crosses a macro from north to south.
+
+The following figures come from the macro's timing model at the slow corner
+and are estimates until the routed block is timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Consequence
+   * - Clock to read data
+     - 5.25 to 5.43 ns, 6.05 ns aged and derated
+     - The read data register sits at the ``A_DOUT`` pins with no logic
+       between.
+   * - Hold on address and data inputs
+     - Up to 1.03 ns at slow with a 0.3 ns clock slew, 0.45 ns at fast
+     - About two ``sg13g2_dlygate4sd3_1`` at each register-driven input
+   * - Setup on address and data inputs
+     - Negative
+     -
+   * - Setup on ``A_MEN``, ``A_REN``, ``B_MEN``, ``B_WEN``
+     - Up to 0.97 ns at slow
+     - The enables come straight from registers.
+
+Clocking the SRAM input registers from a later tap instead of adding delay
+cells was rejected. It moves the same shortfall to those registers' own
+inputs and to their scan inputs in ``shift``.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Cells each
+     - Cells, planned
+     - Measured at first synthesis
+   * - Input FIFO and sample pipeline
+     - 1
+     - 700
+     - 700
+     -
+   * - Lane window and tap gates
+     - 8
+     - 760
+     - 6,100
+     -
+   * - Sum trees
+     - 8
+     - 950
+     - 7,600
+     -
+   * - Rotator (``PHASOR_BITS`` = 5)
+     - 8
+     - 700
+     - 5,600
+     -
+   * - Read-modify-write and bank control
+     - 8
+     - 450
+     - 3,600
+     -
+   * - Peak tracker, lanes and final compare
+     - 8 + 1
+     - 150
+     - 1,350
+     -
+   * - Carrier loop
+     - 1
+     - 1,200
+     - 1,200
+     -
+   * - Register file, code register, register port
+     - 1
+     - 1,300
+     - 1,300
+     -
+   * - Readout
+     - 1
+     - 1,200
+     - 1,200
+     -
+   * - SRAM input hold delay cells
+     - 8
+     - 96
+     - 770
+     -
+   * - Total
+     -
+     -
+     - about 29,400
+     -
+
+The planned figures are estimates. The last column is filled in from the
+first synthesis report. No synthesis has been run yet, so it is empty.
+
+The hold delay cells are counted at two for each register-driven SRAM input.
+These are the 48 inputs ``A_ADDR``, ``B_ADDR`` and ``B_DIN`` of every macro,
+384 in all, because the wrapper ties the others.
+
+``PHASOR_BITS`` (4 to 7, planned 5) is the parameter that moves the size, by
+about 1,000 cells a step. It is set after the first synthesis to come
+nearest to the 32,000 cells of the specification. Throughput does not
+depend on it.
+
+Floorplan
+---------
+
+The outline is a rectangle of 3:2, sized for 52 % starting utilization
+(standard-cell and macro area over core area at the floorplan stage). The
+first estimate is a die of 2,040 x 1,360 um with the core 20 um inside it.
+The outline is fixed at RTL freeze from the measured area.
+
+The macros stand in two columns of four. The west column holds lanes 0 to 3
+and the east column lanes 4 to 7. A column
+is stacked from north to south as follows.
+
+#. Macro in R0 with its pins to the south, then its lane band.
+#. Macro in R0, then its lane band.
+#. Lane band, then its macro in MX with its pins to the north.
+#. Lane band, then its macro in MX on the south edge of the core.
+
+Each lane band is about 703 x 190 um and lies on its macro's pin edge. The
+two middle bands of a column meet. From west to east the core holds a west
+channel of about 190 um, the west column, a centre channel of about 250 um,
+the east column and an east channel of about 150 um. All north-south wiring
+runs in these three channels, and east-west wiring runs along the bands and
+on Metal5 over the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West channel, mid-height
+     - Sample input registers, FIFO, ``adc_clk`` tree, first sample pipeline
+       stage
+   * - Lane band, inner end beside the centre channel
+     - Window, tap gates, sum trees, rotator, phasor distribution register
+   * - Lane band, along the macro pins
+     - Read data and write data registers under their pins, adders, bank
+       address and control under the address pins, hold delay cells
+   * - Centre channel
+     - Code register, register file, carrier loop, the peak tracker's final
+       compare, ``core_clk`` root, and at its north end the register port
+       logic and the ``reg_clk`` tree
+   * - East channel, mid-height
+     - Readout queue, response select and skid buffer, every ``rd_``
+       register
+
+The ``core_clk`` trunk runs down the centre channel on Metal4 and along each
+band on Metal5, both at double width by a non-default rule, so it crosses no
+macro. The ``rd_`` output registers in the east channel are clocked from an
+early branch with a stated maximum insertion, because the readout output
+budget gives no credit for the mean clock latency.
+
+Signals use Metal1 to Metal5. The power grid uses Metal1 rails, Metal5
+straps and TopMetal1 straps. Over a macro the Metal5 straps pick up the
+SRAM's Metal4 supply pins and take at most a quarter of its Metal5 tracks,
+which leaves the rest for the trunk and the east-west signals. The TopMetal1
+straps are the block's supply pins. TopMetal2 belongs to the chip.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Readout output
+     - 2.327 ns from the ``core_clk`` port for clock insertion, clock to
+       output, buffer and wire, with no credit for mean latency
+   * - Readout input
+     - 2.327 ns for input buffer, wire, at most two gates and setup
+   * - Sample input
+     - 4.166 ns
+   * - Register port
+     - 14.84 ns each way
+   * - SRAM read to register
+     - About 0.6 ns of slack at equal clock arrival (estimate)
+   * - SRAM input hold
+     - Up to 1.03 ns at slow and 0.45 ns at fast, met by delay cells
+       (estimate)
+   * - Carrier loop
+     - Six cycles from the correlator output to the distribution registers
+   * - Placed logic at the slow corner
+     - Within about 5 % of the period before the clock tree, scan and clock
+       gates included
+   * - Static IR drop
+     - 36 mV on each rail
+
+Every input port is captured by a register of its own clock and every output
+is driven by one, with no logic between. The readout handshake is registered
+on both sides, with a skid buffer at each channel, because 2.327 ns leaves no
+room for logic between a port and its register.
+
+Scan
+----
+
+Scan flops replace every flop before the power grid is built. The flow
+stitches eight chains after global placement, within 5 % of each other in
+length, about 600 to 750 flops each. A chain changes clock domain at most
+once, through a lockup latch, and never ends on a synchronizer's first
+stage. The clock gates are ``sg13g2_slgcp_1`` behind ``cir_clock_gate``,
+with their test enable on ``scan_en``. The reset synchronizers are bypassed
+when ``scan_mode`` is 1, so the tester drives every reset directly. The scan
+ports are in the RTL with ``scan_out`` tied low until the chains are
+inserted.
+
+Main sizes and margins
+----------------------
+
+Figures that rest on the SRAM's timing model or on cell estimates are marked
+as estimates.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - Standard cells (estimate)
+     -
+     - about 600,000 um2
+   * - Macros
+     - 8 x 702.83 x 136.97
+     - 770,133 um2
+   * - Core area at 52 %
+     - (600,000 + 770,133) / 0.52
+     - 2,634,900 um2
+   * - Core at 3:2
+     - sqrt(1.5 x 2,634,900) wide
+     - 1,988 x 1,325 um
+   * - Core as planned
+     - set by the column stack below
+     - 2,000 x 1,320 um
+   * - Utilization
+     - 1,370,133 / 2,640,000
+     - 51.9 %
+   * - Die
+     - core plus 20 um on each side
+     - 2,040 x 1,360 um, 3:2
+
+The core width is 190 + 702.83 + 250 + 702.83 + 150 = 1,995.7 um of the
+2,000 um. The column height is 4 x 136.97 + 4 x 190 = 1,307.9 um of the
+1,320 um, which leaves about 12 um for macro halos. The bands give
+8 x 703 x 190 = 1,068,300 um2 and the channels 590 x 1,320 = 778,800 um2, so
+the standard cells fill about 600,000 / 1,847,100 = 32 % of the area they can
+use (estimate).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Edge length
+   * - North
+     - Clocks and resets 4, register port 75, scan 18
+     - 97
+     - 2,040 um
+   * - East
+     - Readout 50
+     - 50
+     - 1,360 um
+   * - West
+     - ``adc_clk``, ``adc_rst_n``, ``smp_data``, ``smp_valid``
+     - 19
+     - 1,360 um
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Arithmetic
+     - Inside the block
+   * - Readout output
+     - 7.2859 - 0.2186 - 4.74, from the ``core_clk`` port
+     - 2.327 ns
+   * - Readout input
+     - 7.2859 - 0.2186 - 4.74
+     - 2.327 ns
+   * - Sample input
+     - 8.0128 - 0.2404 - 0.45 x 8.0128
+     - 4.166 ns
+   * - Register port, each way
+     - 26.0416 - 0.7813 - 0.40 x 26.0416
+     - 14.84 ns
+
+The readout output budget assumes nothing about the ranging engine's clock
+arrival. It counts from the ``core_clk`` port, so the insertion delay of the
+``rd_`` output registers' branch is spent from the 2.327 ns.
+
+SRAM read and hold
+~~~~~~~~~~~~~~~~~~
+
+The slowest clock to read data, 5.43 ns, becomes 5.43 x 1.06 x 1.05 = 6.05 ns
+with aging and the late derate. Against 7.2859 - 0.2186 = 7.067 ns this
+leaves about 1.0 ns for the wire from ``A_DOUT`` and the register's setup,
+and about 0.6 ns of slack after both (estimate). Hold on the address and data
+inputs is up to 1.03 ns at the slow corner with a 0.3 ns clock slew and
+0.45 ns at the fast corner (estimate), which about two delay cells at each
+pin cover.
+
+Carrier loop
+~~~~~~~~~~~~
+
+The correlator output loads at the end of c+4 and the distribution
+registers at the end of c+10, so the loop takes exactly the six cycles
+allowed. Loop cycle 3 carries the longest path. It holds a wire run of up to
+1.3 mm from the tracked lane (about 0.9 ns buffered at slow), the 8:1 lane
+select (about 0.9 ns) and the detector's two 9 x 5 bit products and their
+difference (about 3 ns), all estimates, against 7.067 ns less register
+overhead. Placed timing of this cycle is the check.
+
+Readout window
+~~~~~~~~~~~~~~
+
+At the full input rate a symbol of 1016 samples takes
+1016 / 998.4 Msample/s x 137.25 MHz = 139.7 core cycles, of which 127 are
+active, which leaves 12.7 free slots per symbol. One bank read in each free
+slot delivers a 64-lag window in 64 / 12.7 = 5.05 symbols, or about 706
+cycles plus the readout pipeline, against the 1,500 cycles required.
+
+IR drop
+~~~~~~~
+
+The specification allows 3 % of 1.2 V, 36 mV, on each rail. The chip's
+TopMetal2 straps feed the block's TopMetal1 pins at their crossings, and the
+drops of the chip's grid and the block's grid add. The block's budget is the
+whole 36 mV, measured from its TopMetal1 pins, unless the chip team assigns
+it a smaller share.

@@ -1,0 +1,296 @@
+# Reference model checks
+
+import filecmp
+import os
+import subprocess
+import sys
+
+import numpy as np
+import pytest
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "model"))
+
+import cir_model as model  # noqa: E402
+
+FILL = model.POSITIONS - 1
+SYMBOL = model.POSITIONS
+
+
+def configuration(code, symbols, loop=0, track=0):
+    writes = [(model.ADDR_CODE + i, v) for i, v in enumerate(model.code_to_registers(*code))]
+    writes += [(model.ADDR_SYMBOLS, symbols - 1), (model.ADDR_LOOP, loop),
+               (model.ADDR_TRACK, track), (model.ADDR_CTRL, 1)]
+    return writes
+
+
+def stream(code, paths, count, first=0, carrier_step=0.0, noise=0.0, seed=0):
+    samples = model.channel_samples(*code, paths, first * model.LANES, count * model.LANES,
+                                    carrier_step, noise, seed)
+    return [model.STIM_VALID | word for word in model.pack_words(samples)]
+
+
+def play(lines, writes, phasor_bits=5, scripted=False):
+    return model.simulate(lines, [writes], phasor_bits=phasor_bits, scripted_release=scripted)
+
+
+# Phasor table
+
+@pytest.mark.parametrize("phasor_bits, entries", [
+    (4, {0: (7, 0), 4: (6, 3), 8: (5, 5), 16: (0, 7), 32: (-7, 0), 40: (-5, -5), 48: (0, -7)}),
+    (5, {0: (15, 0), 1: (15, 1), 4: (14, 6), 8: (11, 11), 16: (0, 15), 40: (-11, -11), 60: (14, -6)}),
+    (6, {0: (31, 0), 4: (29, 12), 8: (22, 22), 24: (-22, 22), 48: (0, -31)}),
+    (7, {0: (63, 0), 1: (63, 6), 4: (58, 24), 8: (45, 45), 33: (-63, -6), 56: (45, -45)}),
+])
+def test_phasor_table(phasor_bits, entries):
+    print(f"checking the phasor table for PHASOR_BITS {phasor_bits}")
+    table = model.phasor_table(phasor_bits)
+    assert len(table) == 64
+    for index, value in entries.items():
+        assert table[index] == value, index
+    for index in range(1, 64):
+        assert table[index][0] == table[64 - index][0]
+        assert table[index][1] == -table[64 - index][1]
+
+
+def test_rotation_and_normalization():
+    print("checking rotation and normalization")
+    assert model.rotate(100, -50, 11, 11, 5) == (34, -103)
+    assert model.rotate(-127, 0, 15, 0, 5) == (-119, 0)
+    assert model.rotate(127, 127, 45, 45, 7) == (179, 0)
+    assert model.normalize(15, -3) == (15, -3)
+    assert model.normalize(-16, 3) == (-8, 1)
+    assert model.normalize(1000, -250) == (15, -4)
+    assert model.normalize(-32768, 32767) == (-8, 7)
+    assert model.sat16(40000) == 32767
+    assert model.sat16(-40000) == -32768
+
+
+# Correlation
+
+def test_correlation_matches_mismatch_count():
+    print("checking lane sums against the tap mismatch count")
+    code = model.random_code(3, 70)
+    nz, sgn = code
+    rng = np.random.default_rng(4)
+    words = [int(w) for w in rng.integers(0, 1 << 16, size=FILL + 40)]
+    core = model.Core()
+    for addr, data in configuration(code, 8):
+        core.write(addr, data)
+    records = [core.word(word, index == 0) for index, word in enumerate(words)]
+    nonzero = sum(nz)
+    for k in range(FILL, len(words)):
+        for lane in range(model.LANES):
+            for part, key in ((0, "s_i"), (1, "s_q")):
+                mismatches = 0
+                for p in range(model.POSITIONS):
+                    sample = (words[k - FILL + p] >> (2 * lane + part)) & 1
+                    mismatches += nz[p] & (sgn[p] ^ sample)
+                assert records[k][key][lane] == nonzero - 2 * mismatches
+
+
+def test_clean_path_peak():
+    print("checking the correlation peak of a single clean path")
+    code = model.random_code(5, 100)
+    lag = 300
+    lines = stream(code, [model.Path(lag, 1 + 1j)], FILL + 2 * SYMBOL + 20)
+    core = play(lines, configuration(code, 2))
+    assert len(core.images) == 1
+    image = core.images[0]
+    single = (100 * 15 + 8) >> 4
+    assert list(image.i[lag:lag + 8]) == [2 * single] * 8
+    assert list(image.q[lag:lag + 8]) == [2 * single] * 8
+    magnitude = np.abs(image.i) + np.abs(image.q)
+    assert int(np.argmax(magnitude)) == lag
+    assert magnitude[lag - 1] < magnitude[lag] and magnitude[lag + 8] < magnitude[lag]
+    assert core.peak_lag == lag and core.peak_mag == 4 * single
+
+
+# Accumulation
+
+def test_first_symbol_writes_without_adding():
+    print("checking that the first symbol of an image overwrites the bank")
+    code = model.random_code(6, 90)
+    lines = stream(code, [model.Path(40, 0.7 - 0.7j), model.Path(47, 0.3j)],
+                   FILL + 6 * SYMBOL + 30, noise=0.7, seed=6)
+    core = play(lines, configuration(code, 2))
+    assert [image.half for image in core.images] == [0, 1, 0]
+    third = core.images[2]
+    rows = [r for r in core.words if r["m"] is not None and r["k"] >= FILL + 4 * SYMBOL
+            and r["k"] < FILL + 6 * SYMBOL]
+    expected_i = np.zeros((model.ROWS, model.LANES), dtype=np.int64)
+    expected_q = np.zeros((model.ROWS, model.LANES), dtype=np.int64)
+    for r in rows:
+        expected_i[r["m"]] += r["r_i"]
+        expected_q[r["m"]] += r["r_q"]
+    assert np.array_equal(third.i, expected_i.reshape(-1))
+    assert np.array_equal(third.q, expected_q.reshape(-1))
+
+
+def test_accumulation_saturates():
+    print("checking saturation at +32767 and -32768")
+    code = model.random_code(7, 110)
+    lag = 500
+    lines = stream(code, [model.Path(lag, 1 - 1j)], FILL + 3 * SYMBOL + 20)
+    core = model.Core()
+    for addr, data in configuration(code, 3):
+        core.write(addr, data)
+    row, lane = divmod(lag, model.LANES)
+    for index, line in enumerate(lines):
+        record = core.word(line & 0xFFFF, index == 0)
+        if record["m"] == model.POSITIONS - 1 and record["k"] == FILL + model.POSITIONS - 1:
+            core.bank_i[0, row, lane] = 32700
+            core.bank_q[0, row, lane] = -32700
+    image = core.images[0]
+    assert image.i[lag] == 32767 and image.q[lag] == -32768
+    single = (110 * 15 + 8) >> 4
+    assert image.i[lag + 1] == 3 * single
+
+
+# Carrier loop
+
+def test_loop_update_reaches_phasor_six_words_later():
+    print("checking that a detector update from word w first changes P(w+6)")
+    code = model.random_code(8, 100)
+    kp, ki = 0, 3
+    lines = stream(code, [model.Path(600, 1.0)], FILL + 3 * SYMBOL + 40, carrier_step=-0.0005)
+    core = play(lines, configuration(code, 3, loop=(1 << 8) | (ki << 4) | kp))
+    detection = core.detections[0]
+    w = detection["n"]
+    error = detection["error"]
+    assert error < 0
+    table = model.phasor_table(5)
+    phasors = [core.words[n].get("phasor") for n in range(w - 3, w + 8)]
+    for n in range(w - 3, w + 6):
+        assert core.words[n]["phasor"] == table[0], n - w
+    phase = (error + (error >> ki)) & 0xFFFF
+    assert core.words[w + 6]["phasor"] == table[phase >> 10] != table[0]
+    phase = (phase + (error >> ki)) & 0xFFFF
+    assert core.words[w + 7]["phasor"] == table[phase >> 10]
+    assert len(phasors) == 11
+
+
+def test_reference_from_two_symbols_back():
+    print("checking the double-buffered tracked lag and reference")
+    code = model.random_code(9, 100)
+    lines = stream(code, [model.Path(77, 0.8 + 0.2j)], FILL + 4 * SYMBOL + 40, noise=0.4, seed=9)
+    core = play(lines, configuration(code, 4, loop=(1 << 8) | (2 << 4) | 1))
+    assert len(core.detections) == 2
+    for symbol, detection in zip((2, 3), core.detections):
+        assert 77 <= detection["lag"] < 85
+        assert core.words[detection["n"]]["k"] == FILL + symbol * SYMBOL + detection["lag"] // 8
+    winners = [r for r in core.words if r["m"] == model.POSITIONS - 1]
+    assert len(winners) == 4
+
+
+# Image control
+
+def test_release_frees_older_image():
+    print("checking that a release frees the older held image")
+    code = model.random_code(10, 90)
+    lines = stream(code, [model.Path(100, 1.0)], FILL + 2 * SYMBOL + 60)
+    lines[-1] |= model.STIM_RELEASE
+    lines += stream(code, [model.Path(100, 1.0)], 2 * SYMBOL - 60 + 20, first=len(lines))
+    core = play(lines, configuration(code, 1), scripted=True)
+    assert [image.half for image in core.images] == [0, 1, 0]
+    assert core.words[core.images[2].word]["k"] == FILL + 4 * SYMBOL - 1
+    assert core.status & model.STATUS_OVERRUN
+    assert core.held == [1, 0]
+
+
+def test_release_without_held_image():
+    print("checking that a release with no image held does nothing")
+    code = model.random_code(11, 90)
+    core = model.Core(scripted_release=True)
+    core.release()
+    assert core.held == []
+    lines = stream(code, [model.Path(100, 1.0)], FILL + SYMBOL + 50)
+    core = play(lines, configuration(code, 1), scripted=True)
+    core.release()
+    core.release()
+    assert core.held == []
+
+
+def test_overrun_skips_symbols():
+    print("checking that both halves held skip symbols and set OVERRUN")
+    code = model.random_code(12, 90)
+    lines = stream(code, [model.Path(100, 1.0)], FILL + 5 * SYMBOL + 50)
+    core = play(lines, configuration(code, 1), scripted=True)
+    assert [image.half for image in core.images] == [0, 1]
+    assert core.status & model.STATUS_OVERRUN
+    assert core.held == [0, 1] and core.image is None
+    final = core.final()
+    assert final["held0"] and final["held1"] and final["image_sel"]
+
+
+def test_gap_abandons_image():
+    print("checking that a gap abandons the image in progress")
+    code = model.random_code(13, 90)
+    paths = [model.Path(100, 1.0)]
+    lines = stream(code, paths, FILL + SYMBOL + 60)
+    lines.append(0)
+    lines += stream(code, paths, FILL + 2 * SYMBOL, first=0)
+    core = play(lines, configuration(code, 2))
+    assert len(core.images) == 1
+    assert core.images[0].half == 0
+    assert core.status & model.STATUS_STREAM_GAP
+    assert core.words[core.images[0].word]["k"] == FILL + 2 * SYMBOL - 1
+    assert list(core.images[0].i[100:108]) == [2 * ((90 * 15 + 8) >> 4)] * 8
+
+
+def test_gap_between_images_is_harmless():
+    print("checking that a gap outside an image sets no status")
+    code = model.random_code(14, 90)
+    paths = [model.Path(100, 1.0)]
+    lines = [0] * 3 + stream(code, paths, 50) + [0] + stream(code, paths, FILL + SYMBOL + 10)
+    core = play(lines, configuration(code, 1))
+    assert len(core.images) == 1 and not core.status & model.STATUS_STREAM_GAP
+
+
+def test_configuration_refused_while_running():
+    print("checking that configuration writes are refused while running")
+    core = model.Core()
+    core.write(model.ADDR_SYMBOLS, 3)
+    core.write(model.ADDR_CTRL, 1)
+    core.write(model.ADDR_SYMBOLS, 9)
+    core.write(model.ADDR_CODE, 0x5)
+    assert core.read(model.ADDR_SYMBOLS) == 3 and core.read(model.ADDR_CODE) == 0
+    assert core.status_value() & model.STATUS_WRITE_REFUSED
+    core.write(model.ADDR_CTRL, 3)
+    assert not core.running
+    core.write(model.ADDR_SYMBOLS, 9)
+    assert core.read(model.ADDR_SYMBOLS) == 9
+    core.write(model.ADDR_STATUS, model.STATUS_WRITE_REFUSED)
+    assert not core.status_value() & model.STATUS_WRITE_REFUSED
+
+
+def test_code_registers_round_trip():
+    print("checking the code register packing")
+    code = model.random_code(15, 127)
+    registers = model.code_to_registers(*code)
+    assert model.registers_to_code(registers) == (list(code[0]), list(code[1]))
+    core = model.Core()
+    core.write(model.ADDR_CODE + 7, 0xFFFFFFFF)
+    assert core.read(model.ADDR_CODE + 7) == 0x3FFFFFFF
+
+
+def test_sample_packing():
+    print("checking the sample word packing")
+    samples = np.array([1 + 1j, -1 + 1j, 1 - 1j, -1 - 1j, 1, 1, 1, -1j])
+    assert model.pack_words(samples) == [(1 << 2) | (1 << 5) | (3 << 6) | (1 << 15)]
+
+
+# Generated cases
+
+def test_cases_are_reproducible(tmp_path):
+    print("regenerating every case and comparing with tests/cases")
+    result = subprocess.run([sys.executable, os.path.join(HERE, "gen_cases.py"), "--out", str(tmp_path)],
+                            capture_output=True, text=True, timeout=600)
+    assert result.returncode == 0, result.stderr
+    committed = os.path.join(HERE, "cases")
+    runs = sorted(os.listdir(tmp_path))
+    assert len(runs) == 12
+    for run in runs:
+        for name in ("regs.hex", "stim.hex", "expect.hex", "meta.hex"):
+            assert filecmp.cmp(os.path.join(tmp_path, run, name), os.path.join(committed, run, name),
+                               shallow=False), (run, name)
