@@ -434,9 +434,10 @@ power-up all three resets are asserted together.
        a gap flag. Within three ``reg_clk`` cycles ``cfg_ack`` is held low,
        and a request still high at the end of the reset is performed then.
    * - ``adc_rst_n``
-     - 4 ``adc_clk`` cycles (32.1 ns)
-     - Clears the sample side's control. Words offered during it are not
-       accepted or counted. Words already in the FIFO are delivered, and the
+     - 4 ``adc_clk`` cycles (32.05 ns)
+     - Clears the sample side's control. Words offered during it, and in the two
+       ``adc_clk`` cycles after it while its release passes the synchronizer,
+       are not accepted or counted. Words already in the FIFO are delivered, and the
        first word after it carries a gap flag, which abandons an image in
        progress. The FIFO pointers are not cleared.
    * - ``reg_rst_n``
