@@ -1,6 +1,6 @@
 // Lakeside-CIR accumulator
 module cir #(
-  parameter int PHASOR_BITS = 5
+  parameter int PHASOR_BITS = 4
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -1,6 +1,6 @@
 // Correlation lane
 module cir_lane #(
-  parameter int PHASOR_BITS = 5
+  parameter int PHASOR_BITS = 4
 ) (
   input  logic                          clk,
   input  logic                          rst_n,

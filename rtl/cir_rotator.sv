@@ -1,6 +1,6 @@
 // Carrier rotator
 module cir_rotator #(
-  parameter int PHASOR_BITS = 5
+  parameter int PHASOR_BITS = 4
 ) (
   input  logic                          clk,
   input  logic                          rst_n,

@@ -29,7 +29,7 @@ class Channel:
 class Run:
     """Stimulus, register writes and model options of one testbench run."""
 
-    def __init__(self, name, scripted_release=False, phasor_bits=5):
+    def __init__(self, name, scripted_release=False, phasor_bits=4):
         self.name = name
         self.scripted_release = scripted_release
         self.phasor_bits = phasor_bits
