@@ -1,0 +1,200 @@
+# Lakeside-CIR physical flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+# Design and files
+export DESIGN ?= cir
+export BUILD ?= build/$(DESIGN)
+export NETLIST ?= $(BUILD)/1_synth.v
+export FUNC_SDC ?= constraints/func.sdc
+export VIEWS ?= build/views
+export REPORTS ?= $(BUILD)/reports
+LOGS := $(BUILD)/logs
+
+# Kit
+# The aged views derive from the kit's Liberty, whose arcs differ from the platform's copies
+# (STA-1111 when the two are mixed), so the flow reads the kit's LEF and Liberty throughout.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+CELL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_MASTER ?= RM_IHPSG13_2P_256x32_c2_bm_bist
+export TECH_LEF ?= $(CELL_DIR)/lef/sg13g2_tech.lef
+export SC_LEF ?= $(CELL_DIR)/lef/sg13g2_stdcell.lef
+export SRAM_LEF ?= $(SRAM_DIR)/lef/$(SRAM_MASTER).lef
+export FAST_LIBS ?= $(CELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(SRAM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
+export SETRC_TCL ?= $(PLATFORM_DIR)/setRC.tcl
+
+# Floorplan
+export TARGET_UTILIZATION ?= 52
+export ASPECT_RATIO ?= 1.5
+export CORE_MARGIN ?= 20
+export CHANNEL_WEIGHTS ?= 190 250 150
+export MACRO_HALO ?= 10
+export CHANNEL_MAX_DENSITY ?= 50
+export PIN_LAYER_VERTICAL ?= Metal2
+export PIN_LAYER_HORIZONTAL ?= Metal3
+export MIN_ROUTING_LAYER ?= Metal2
+export MAX_ROUTING_LAYER ?= Metal5
+
+# Scan
+export SCAN_MAP ?= sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+                   sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+export SCAN_ENABLE_PORT ?= scan_en
+
+# Placement
+export PLACE_DENSITY ?= 0.60
+export SETUP_MARGIN_NS ?= 0.0
+export THREADS ?= 8
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_PY := openroad -no_init -no_splash -threads $(THREADS) -python -exit
+# Drop the SWIG wrapper's leak notes from the Python sessions' logs
+QUIET := grep --line-buffered -v 'swig/python detected a memory leak'
+SETTINGS := DESIGN NETLIST FUNC_SDC VIEWS SRAM_MASTER TECH_LEF SC_LEF SRAM_LEF FAST_LIBS SETRC_TCL \
+            TARGET_UTILIZATION ASPECT_RATIO CORE_MARGIN CHANNEL_WEIGHTS MACRO_HALO \
+            CHANNEL_MAX_DENSITY PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL MIN_ROUTING_LAYER \
+            MAX_ROUTING_LAYER SCAN_MAP SCAN_ENABLE_PORT PLACE_DENSITY \
+            SETUP_MARGIN_NS
+
+# Stage timer
+timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s" >> $(REPORTS)/stage_times.txt
+
+# Content hashes
+# A stage depends on the hash files of its inputs. A hash file is rewritten only when the
+# content changes, and then takes the input's date, so a touched but unchanged input does
+# not rerun the stage and a first hash does not make older outputs look stale.
+HASH := $(BUILD)/hash
+hash = $(addprefix $(HASH)/,$(addsuffix .sha,$(1)))
+
+$(HASH)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; touch -r $< $@; fi
+
+$(HASH)/settings.sha: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(foreach v,$(SETTINGS),'$(v)=$($(v))') > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# Hash every view file, so a new or changed view reruns the stages that read them
+$(HASH)/views.sha: $(BUILD)/views.done FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(wildcard $(VIEWS)/*.lib)) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# Views
+VIEWS_INPUTS := scripts/derive_views.py
+$(BUILD)/views.done: $(call hash,$(VIEWS_INPUTS))
+	@mkdir -p $(LOGS)
+	python3 scripts/derive_views.py 2>&1 | tee $(LOGS)/0_views.log
+	touch $@
+
+.PHONY: views
+views: $(BUILD)/views.done
+
+# Synthesis
+SYNTH_INPUTS := flow/synth.tcl $(sort $(wildcard rtl/*.sv))
+$(BUILD)/1_synth.v: $(call hash,$(SYNTH_INPUTS))
+	@mkdir -p $(LOGS)
+	yosys -c flow/synth.tcl 2>&1 | tee $(LOGS)/1_synth.log
+	test -s $@
+
+.PHONY: synth
+synth: $(NETLIST)
+
+# Floorplan: outline, tracks, macros, pins
+$(BUILD)/2_floorplan.odb: $(call hash,$(NETLIST) flow/floorplan.tcl flow/macros.py flow/pins.py) \
+                          $(HASH)/settings.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	@rm -f $(REPORTS)/stage_times.txt
+	$(call timed,outline,$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_outline.log)
+	$(call timed,macros,$(OPENROAD_PY) flow/macros.py 2>&1 | $(QUIET) | tee $(LOGS)/2_2_macros.log)
+	$(call timed,pins,$(OPENROAD_PY) flow/pins.py 2>&1 | $(QUIET) | tee $(LOGS)/2_3_pins.log)
+
+.PHONY: floorplan
+floorplan: $(BUILD)/2_floorplan.odb
+
+# Scan flop replacement, ahead of the grid
+$(BUILD)/2_scan.odb: $(call hash,$(BUILD)/2_floorplan.odb flow/scan.py) $(HASH)/settings.sha
+	$(call timed,scan,$(OPENROAD_PY) flow/scan.py 2>&1 | $(QUIET) | tee $(LOGS)/2_4_scan.log)
+
+.PHONY: scan
+scan: $(BUILD)/2_scan.odb
+
+# Power grid
+$(BUILD)/2_pdn.odb: $(call hash,$(BUILD)/2_scan.odb flow/common.tcl flow/pdn.tcl) $(HASH)/settings.sha
+	$(call timed,pdn,$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_5_pdn.log)
+
+.PHONY: pdn
+pdn: $(BUILD)/2_pdn.odb
+
+# Global placement with the flow failure checks
+$(BUILD)/3_1_global.odb: $(call hash,$(BUILD)/2_pdn.odb $(FUNC_SDC) flow/common.tcl flow/global_place.tcl) \
+                         $(HASH)/views.sha $(HASH)/settings.sha
+	$(call timed,global_place,$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global.log)
+
+.PHONY: global-place
+global-place: $(BUILD)/3_1_global.odb
+
+# Repair and detailed placement
+$(BUILD)/3_place.odb: $(call hash,$(BUILD)/3_1_global.odb $(FUNC_SDC) flow/common.tcl flow/place.tcl) \
+                      $(HASH)/views.sha $(HASH)/settings.sha
+	$(call timed,place,$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_2_place.log)
+
+.PHONY: place
+place: $(BUILD)/3_place.odb
+
+# Floorplan and scan targets
+.PHONY: check-floorplan check-floorplan-fault
+check-floorplan: $(BUILD)/3_place.odb $(BUILD)/2_scan.odb
+	$(OPENROAD_PY) scripts/check_floorplan.py $(BUILD)/3_place.odb --floorplan $(BUILD)/2_scan.odb \
+	  2>&1 | $(QUIET) | tee $(LOGS)/check_floorplan.log
+
+# Damage a copy twice, one macro turned and one port moved: the check must fail on each
+check-floorplan-fault: $(BUILD)/3_place.odb $(BUILD)/2_scan.odb
+	@mkdir -p $(BUILD)/fault
+	for damage in macro port; do \
+	  $(OPENROAD_PY) flow/damage.py $(BUILD)/3_place.odb $(BUILD)/fault/3_place_$$damage.odb $$damage \
+	    2>&1 | $(QUIET) | tee $(LOGS)/fault_$$damage.log; \
+	  if $(OPENROAD_PY) scripts/check_floorplan.py $(BUILD)/fault/3_place_$$damage.odb \
+	       --floorplan $(BUILD)/2_scan.odb 2>&1 | $(QUIET) | tee -a $(LOGS)/fault_$$damage.log; then \
+	    echo "FAIL: check_floorplan.py passed the layout with a damaged $$damage"; exit 1; \
+	  fi; \
+	  echo "PASS: check_floorplan.py rejected the layout with a damaged $$damage"; \
+	done
+
+# Feed each flow check a damaged input: it must fail on each
+.PHONY: check-flow-fault
+check-flow-fault: $(BUILD)/2_pdn.odb
+	@mkdir -p $(BUILD)/fault
+	cat $(FUNC_SDC) > $(BUILD)/fault/unmatched.sdc
+	echo 'set_false_path -from [get_ports no_such_port]' >> $(BUILD)/fault/unmatched.sdc
+	$(OPENROAD) flow/flow_faults.tcl 2>&1 | tee $(LOGS)/fault_flow.log
+
+# Layout picture
+.PHONY: picture
+picture: doc/images/placed.png
+doc/images/placed.png: $(call hash,$(BUILD)/3_place.def flow/picture.py)
+	@mkdir -p $(@D)
+	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/3_place.def -rd image=$@ \
+	  -rd lef_files="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" 2>&1 | tee $(LOGS)/picture.log
+	test -s $@
+
+$(BUILD)/3_place.def: $(BUILD)/3_place.odb
+
+# Continuous integration: synthesis through global placement with the failure checks
+.PHONY: ci-flow ci
+ci-flow: $(BUILD)/3_1_global.odb check-flow-fault
+
+ci: ci-flow
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,56 @@
+# Repair and detailed placement
+
+source flow/common.tcl
+set_thread_count $::env(THREADS)
+read_db [stage_db 3_1_global]
+load_libraries
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+# Buffer scan_en before the constraints are read
+# The functional SDC holds scan_en at 0 by case analysis, and repair_design leaves a
+# constant net alone, so the enable to every SCE pin is buffered first, to the SDC's
+# 0.6 ns data transition and the Liberty fanout of 8.
+set_max_transition 0.6 [current_design]
+set_max_fanout 8 [current_design]
+repair_design
+
+read_sdc_strict $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout
+repair_design
+puts "after repair_design"
+report_worst_slack -max
+report_tns -max
+
+# Legalize, then repair setup on the aged slow views
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+# Report
+estimate_parasitics -placement
+set reports $::env(REPORTS)
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+  -fields {slew capacitance fanout} > $reports/3_place_setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
+  > $reports/3_place_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+report_worst_slack -max > $reports/3_place_summary.rpt
+report_tns -max >> $reports/3_place_summary.rpt
+report_worst_slack -min >> $reports/3_place_summary.rpt
+report_tns -min >> $reports/3_place_summary.rpt
+report_design_area >> $reports/3_place_summary.rpt
+puts "placed cells [llength [get_cells *]]"
+exec echo "cells [llength [get_cells *]]" >> $reports/3_place_summary.rpt
+exec cat $reports/3_place_summary.rpt >@ stdout
+
+write_db [stage_db 3_place]
+write_def $::env(BUILD)/3_place.def
