@@ -283,7 +283,7 @@ module cir #(
   end
 
   // Cross-lane peak select and reference copies
-  logic [2:0]        loop_lane;
+  logic [7:0]        loop_lane;
   logic signed [4:0] loop_ni;
   logic signed [4:0] loop_nq;
 

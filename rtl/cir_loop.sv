@@ -11,7 +11,7 @@ module cir_loop #(
   input  logic [3:0]                    loop_kp,
   input  logic [3:0]                    loop_ki,
 
-  input  logic [2:0]                    loop_lane,
+  input  logic [7:0]                    loop_lane,
   input  logic signed [4:0]             loop_ni,
   input  logic signed [4:0]             loop_nq,
   input  logic [7:0][8:0]               rot_i,
@@ -43,23 +43,32 @@ module cir_loop #(
     end
   end
 
-  // Select the tracked lane and detect the phase error
+  // Select the tracked lane by its one-hot code
   logic signed [8:0]  track_i;
   logic signed [8:0]  track_q;
+
+  always_comb begin
+    track_i = '0;
+    track_q = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      track_i = track_i | (rot_i[lane] & {9{loop_lane[lane]}});
+      track_q = track_q | (rot_q[lane] & {9{loop_lane[lane]}});
+    end
+  end
+
+  // Register the detector's two products
   logic signed [13:0] product_qi;
   logic signed [13:0] product_iq;
-  logic signed [14:0] detector;
-  logic signed [14:0] error_value;
-
-  assign track_i = rot_i[loop_lane];
-  assign track_q = rot_q[loop_lane];
-  assign product_qi = track_q * loop_ni;
-  assign product_iq = track_i * loop_nq;
-  assign detector = 15'(product_qi) - 15'(product_iq);
 
   always_ff @(posedge clk) begin
-    error_value <= detector;
+    product_qi <= track_q * loop_ni;
+    product_iq <= track_i * loop_nq;
   end
+
+  // Take their difference in the filter's cycle, which has the time to spare
+  logic signed [14:0] error_value;
+
+  assign error_value = 15'(product_qi) - 15'(product_iq);
 
   // Filter: proportional step and saturating integrator
   logic signed [14:0] proportional;

@@ -17,7 +17,7 @@ module cir_peak_select (
   output logic [9:0]              peak_lag,
   output logic [16:0]             peak_mag,
   output logic [6:0]              track_m,
-  output logic [2:0]              loop_lane,
+  output logic [7:0]              loop_lane,
   output logic signed [4:0]       loop_ni,
   output logic signed [4:0]       loop_nq
 );
@@ -161,11 +161,11 @@ module cir_peak_select (
   // Load the loop copy when the boundary word reaches S6
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      loop_lane <= 3'd0;
+      loop_lane <= 8'd1;
       loop_ni <= 5'sd0;
       loop_nq <= 5'sd0;
     end else if (loop_ref_load) begin
-      loop_lane <= track_lag[2:0];
+      loop_lane <= 8'd1 << track_lag[2:0];
       loop_ni <= track_ni;
       loop_nq <= track_nq;
     end

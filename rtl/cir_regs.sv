@@ -137,17 +137,36 @@ module cir_regs (
     .q     (request_core)
   );
 
-  // Start the access on the rising request
+  // Capture the held access on the rising request
+  // The access itself runs one cycle later from these registers, so that the
+  // address decode and the read select are paths inside core_clk.
+  logic        access_q;
+  logic        core_write;
+  logic [7:0]  core_address;
+  logic [31:0] core_data;
+
   assign access = request_core && !request_seen;
-  assign write_access = access && held_write;
+
+  always_ff @(posedge core_clk) begin
+    if (access) begin
+      core_write <= held_write;
+      core_address <= held_address;
+      core_data <= held_data;
+    end
+  end
+
+  // Perform the access and acknowledge it
+  assign write_access = access_q && core_write;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       request_seen <= 1'b0;
+      access_q <= 1'b0;
       ack_core <= 1'b0;
     end else begin
       request_seen <= request_core;
-      if (access) begin
+      access_q <= access;
+      if (access_q) begin
         ack_core <= 1'b1;
       end else if (!request_core) begin
         ack_core <= 1'b0;
@@ -156,10 +175,10 @@ module cir_regs (
   end
 
   // Refuse configuration writes while running
-  assign code_address = held_address[7:3] == ADDR_CODE_ROW;
-  assign locked_address = held_address == ADDR_SYMBOLS
-                       || held_address == ADDR_LOOP
-                       || held_address == ADDR_TRACK
+  assign code_address = core_address[7:3] == ADDR_CODE_ROW;
+  assign locked_address = core_address == ADDR_SYMBOLS
+                       || core_address == ADDR_LOOP
+                       || core_address == ADDR_TRACK
                        || code_address;
   assign refused = write_access && locked_address && running;
   assign accepted = write_access && !(locked_address && running);
@@ -174,17 +193,17 @@ module cir_regs (
       trk_override_lag <= '0;
       trk_override <= 1'b0;
     end else if (accepted) begin
-      if (held_address == ADDR_SYMBOLS) begin
-        symbols_m1 <= held_data[9:0];
+      if (core_address == ADDR_SYMBOLS) begin
+        symbols_m1 <= core_data[9:0];
       end
-      if (held_address == ADDR_LOOP) begin
-        loop_kp <= held_data[3:0];
-        loop_ki <= held_data[7:4];
-        loop_en <= held_data[8];
+      if (core_address == ADDR_LOOP) begin
+        loop_kp <= core_data[3:0];
+        loop_ki <= core_data[7:4];
+        loop_en <= core_data[8];
       end
-      if (held_address == ADDR_TRACK) begin
-        trk_override_lag <= held_data[9:0];
-        trk_override <= held_data[16];
+      if (core_address == ADDR_TRACK) begin
+        trk_override_lag <= core_data[9:0];
+        trk_override <= core_data[16];
       end
     end
   end
@@ -195,9 +214,9 @@ module cir_regs (
       if (!core_rst_n) begin
         code_nz[p] <= 1'b0;
         code_sgn[p] <= 1'b0;
-      end else if (accepted && code_address && held_address[2:0] == 3'(p / 16)) begin
-        code_nz[p] <= held_data[2 * (p % 16)];
-        code_sgn[p] <= held_data[2 * (p % 16) + 1];
+      end else if (accepted && code_address && core_address[2:0] == 3'(p / 16)) begin
+        code_nz[p] <= core_data[2 * (p % 16)];
+        code_sgn[p] <= core_data[2 * (p % 16) + 1];
       end
     end
   end
@@ -209,14 +228,14 @@ module cir_regs (
       start_pulse <= 1'b0;
       stop_pulse <= 1'b0;
     end else begin
-      start_pulse <= write_access && held_address == ADDR_CTRL && held_data[0] && !held_data[1];
-      stop_pulse <= write_access && held_address == ADDR_CTRL && held_data[1];
+      start_pulse <= write_access && core_address == ADDR_CTRL && core_data[0] && !core_data[1];
+      stop_pulse <= write_access && core_address == ADDR_CTRL && core_data[1];
     end
   end
 
   // Keep the sticky status bits
   // An event in the cycle of a clearing write leaves its bit set.
-  assign status_clear = write_access && held_address == ADDR_STATUS ? held_data[5:1] : 5'd0;
+  assign status_clear = write_access && core_address == ADDR_STATUS ? core_data[5:1] : 5'd0;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -262,14 +281,14 @@ module cir_regs (
   end
 
   // Select the register read
-  assign code_read = code_value[held_address[2:0]];
+  assign code_read = code_value[core_address[2:0]];
 
   always_comb begin
     read_value = '0;
     if (code_address) begin
       read_value = code_read;
     end else begin
-      case (held_address)
+      case (core_address)
         ADDR_ID:         read_value = ID_VALUE;
         ADDR_STATUS:     read_value = status_value;
         ADDR_SYMBOLS:    read_value = {22'd0, symbols_m1};
@@ -287,7 +306,7 @@ module cir_regs (
 
   // Hold the read data for the register port
   always_ff @(posedge core_clk) begin
-    if (access) begin
+    if (access_q) begin
       read_data <= read_value;
     end
   end
