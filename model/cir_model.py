@@ -458,7 +458,8 @@ def simulate(lines, segments, disturbances=(), phasor_bits=5, scripted_release=F
              unmodelled=()):
     """Play stimulus lines through the core model.
 
-    lines: 20-bit stimulus values, one per adc_clk cycle.
+    lines: 20-bit stimulus values, one per adc_clk cycle. A line with the adc
+    reset flag and the two lines after it accept no word.
     segments: one list of (addr, data) writes per segment.
     disturbances: one name per segment mark, from DISTURBANCES.
     unmodelled: segments whose words are not played (the overflow segment),
@@ -469,19 +470,24 @@ def simulate(lines, segments, disturbances=(), phasor_bits=5, scripted_release=F
     for addr, data in segments[0]:
         core.write(addr, data)
     gap_pending = True
+    release_left = 0
     images_per_segment = [0] * len(segments)
     for index, line in enumerate(lines):
         valid = bool(line & STIM_VALID)
         adc_reset = bool(line & STIM_ADC_RESET)
         if segment in unmodelled:
             pass
-        elif adc_reset or not valid:
+        elif adc_reset or not valid or release_left:
             gap_pending = True
         else:
             before = len(core.images)
             core.word(line & 0xFFFF, gap_pending, index)
             gap_pending = False
             images_per_segment[segment] += len(core.images) - before
+
+        # Refuse the words of the two cycles in which the adc reset release passes its synchronizer
+        release_left = 2 if adc_reset else max(0, release_left - 1)
+
         if line & STIM_RELEASE:
             core.release()
         if line & STIM_SEGMENT:

@@ -25,10 +25,11 @@ module cir_tb;
   localparam int ST_OVERRUN       = 2;
   localparam int ST_STREAM_GAP    = 3;
   localparam int ST_WRITE_REFUSED = 4;
+  localparam int ST_LOOP_SLIP     = 5;
   localparam int ST_HELD0         = 6;
   localparam int ST_HELD1         = 7;
   localparam int ST_IMAGE_SEL     = 8;
-  localparam logic [31:0] STATUS_COMPARED = 32'h0000_020C;
+  localparam logic [31:0] STATUS_COMPARED = 32'h0000_022C;
 
   // Case and bench sizes
   localparam int LAGS         = 1016;
@@ -40,12 +41,14 @@ module cir_tb;
   localparam int MAX_SEGMENTS = 16;
   localparam int MAX_WINDOWS  = 16384;
   localparam logic [15:0] NONE = 16'hFFFF;
+  localparam int FIFO_DEPTH   = 16;
 
   // Clock periods and minimum reset lengths
   localparam real ADC_PERIOD_NS     = 8.0128;
   localparam real REG_PERIOD_NS     = 26.0416;
   localparam real START_CORE_NS     = 8.4;
   localparam real SLOW_CORE_NS      = 10.0;
+  localparam real FAST_CORE_NS      = 6.0;
   localparam real CORE_RESET_MIN_NS = 104.2;
   localparam real ADC_RESET_MIN_NS  = 32.1;
   localparam real REG_RESET_MIN_NS  = 104.2;
@@ -127,6 +130,7 @@ module cir_tb;
   int  player_segment = 0;
   int  word_run = 0;
   int  inject_left = 0;
+  int  adc_release_left = 0;
 
   string test_name;
   string case_dir;
@@ -140,6 +144,7 @@ module cir_tb;
   int    reg_segments = 0;
   bit    scripted_release = 0;
   int    stim_adc_resets = 0;
+  int    stim_refused = 0;
   int    stim_marks = 0;
   real   core_period_ns = 0.0;
   real   slow_core_ns = 0.0;
@@ -192,13 +197,24 @@ module cir_tb;
   real reg_phase_ns = 0.0;
 
   // Schedule every edge from an exact time, since a half period rounded to 1 ps would drift
+  // Hold core_clk low while core_hold is set, then go on from the end of the hold
+  bit core_hold = 0;
+  bit core_stopped = 0;
+
   task automatic run_core_clock();
     real edge_time;
     edge_time = core_phase_ns;
     forever begin
       #(edge_time - $realtime);
-      core_clk = !core_clk;
-      edge_time = edge_time + core_period_ns / 2.0;
+      if (core_hold && !core_clk) begin
+        core_stopped = 1'b1;
+        wait (!core_hold);
+        core_stopped = 1'b0;
+        edge_time = $realtime + core_period_ns / 2.0;
+      end else begin
+        core_clk = !core_clk;
+        edge_time = edge_time + core_period_ns / 2.0;
+      end
     end
   endtask
 
@@ -283,11 +299,13 @@ module cir_tb;
     // Scan the stimulus for scripted events
     scripted_release = 1'b0;
     stim_adc_resets = 0;
+    stim_refused = 0;
     stim_marks = 0;
     for (int i = 0; i < stim_lines; i++) begin
       if (stim_mem[i][17]) scripted_release = 1'b1;
       if (stim_mem[i][18] && (i == 0 || !stim_mem[i-1][18])) stim_adc_resets++;
       if (stim_mem[i][19]) stim_marks++;
+      if (i >= 2 && stim_mem[i][16] && !stim_mem[i][18] && (stim_mem[i-1][18] || stim_mem[i-2][18])) stim_refused++;
     end
 
     // Follow SYMBOLS through the segments
@@ -330,6 +348,8 @@ module cir_tb;
     bit found;
 
     if (is_test("gaps") && !meta_mem[8][ST_STREAM_GAP]) fail("case expects no STREAM_GAP, so it tests no gap");
+    if (is_test("gaps") && stim_refused == 0) fail("case offers no word in the release of an adc reset");
+    if (is_test("code_write") && (meta_segments < 4 || meta_mem[9][23:16] != 8'd0)) fail("case has no stopped segment without images");
     if (is_test("overflow") && meta_segments < 2) fail("case has no second segment");
     if (is_test("hold_overrun")) begin
       if (!scripted_release) fail("case scripts no release");
@@ -354,6 +374,11 @@ module cir_tb;
         if (regs_mem[i][39:32] == ADDR_LOOP && regs_mem[i][8]) found = 1'b1;
       end
       if (!found) fail("case never sets LOOP_EN");
+      found = 1'b0;
+      for (int i = 0; i < regs_lines; i++) begin
+        if (regs_mem[i][39:32] == ADDR_TRACK && regs_mem[i][16] && regs_mem[i][9:0] < 10'd8) found = 1'b1;
+      end
+      if (!found) fail("case tracks no lag of the first row");
     end
     if (meta_images == 0 && !is_test("regs")) fail("case expects no image");
   endtask
@@ -734,7 +759,11 @@ module cir_tb;
           smp_valid = line[16];
           adc_rst_stim_n = !line[18];
           if (line[17]) release_requests++;
-          track_word(line[16] && !line[18]);
+
+          // Count no word in an adc reset and in the two cycles of its release
+          track_word(line[16] && !line[18] && adc_release_left == 0);
+          if (line[18]) adc_release_left = 2;
+          else if (adc_release_left > 0) adc_release_left--;
           if (line[19]) begin
             marks_seen++;
             player_segment++;
@@ -766,17 +795,84 @@ module cir_tb;
     reg_resets++;
   endtask
 
+  // Words offered during the last core reset
+  // The sample side may start counting up to three adc_clk cycles into the reset,
+  // so drop_low leaves those cycles out. drop_high also takes the three cycles
+  // after the release, while the release passes the synchronizer into adc_clk.
+  int  drop_low = 0;
+  int  drop_high = 0;
+  int  adc_up_edges = 0;
+  int  expected_overflow = 0;
+  real core_rst_rise = 0.0;
+  int  fifo_checks = 0;
+
+  always @(negedge core_rst_n) begin
+    drop_low = 0;
+    drop_high = 0;
+    expected_overflow = 0;
+  end
+
+  always @(posedge core_rst_n) core_rst_rise = $realtime;
+
+  always @(posedge adc_clk) begin : offered_words
+    real since_fall;
+    real since_rise;
+    since_fall = $realtime - core_rst_fall;
+    since_rise = $realtime - core_rst_rise;
+    if (!adc_rst_n) adc_up_edges = 0;
+    else if (adc_up_edges < 3) adc_up_edges++;
+
+    // Skip words in an adc reset and in the two cycles after it, which are never counted
+    if (smp_valid && adc_up_edges >= 3) begin
+      if (!core_rst_n || (core_rst_rise > core_rst_fall && since_rise <= 3.0 * ADC_PERIOD_NS)) drop_high++;
+      if (!core_rst_n && since_fall > 3.0 * ADC_PERIOD_NS) drop_low++;
+    end
+  end
+
+  // Compare FIFO with the bench's count of dropped and offered words
+  task automatic check_fifo(string what);
+    logic [31:0] fifo;
+    int low;
+    int high;
+    wait (core_rst_n);
+    while ($realtime - core_rst_rise < 150.0) #(10.0);
+    low = (drop_low > 255) ? 255 : drop_low;
+    high = (drop_high > 255) ? 255 : drop_high;
+    reg_read(ADDR_FIFO, fifo);
+    if (fifo[31:16] !== 16'h0) fail($sformatf("%s: FIFO reads 0x%08x, with bits above 15 set", what, fifo));
+    if (int'(fifo[7:0]) != expected_overflow) begin
+      fail($sformatf("%s: FIFO reads 0x%08x, overflow count %0d, expected %0d", what, fifo, fifo[7:0], expected_overflow));
+    end
+    if (int'(fifo[15:8]) < low || int'(fifo[15:8]) > high) begin
+      fail($sformatf("%s: FIFO reads 0x%08x, dropped count %0d, expected %0d to %0d words offered during the last core reset",
+                     what, fifo, fifo[15:8], low, high));
+    end
+    fifo_checks++;
+  endtask
+
   task automatic power_up();
     real length;
+    real release_at [0:2];
+    bit  released [0:2];
+    int  first;
     length = CORE_RESET_MIN_NS + rand_real(50.0, 150.0);
     core_rst_fall = 0.0;
     reg_rst_fall = 0.0;
     #(length);
-    fork
-      begin #(rand_real(0.0, 20.0)); core_rst_n = 1'b1; end
-      begin #(rand_real(0.0, 20.0)); adc_rst_task_n = 1'b1; end
-      begin #(rand_real(0.0, 20.0)); reg_rst_n = 1'b1; end
-    join
+
+    // Release the three resets in the order of their random delays
+    for (int i = 0; i < 3; i++) release_at[i] = $realtime + rand_real(0.0, 20.0);
+    for (int n = 0; n < 3; n++) begin
+      first = -1;
+      for (int i = 0; i < 3; i++) begin
+        if (!released[i] && (first < 0 || release_at[i] < release_at[first])) first = i;
+      end
+      #(release_at[first] - $realtime);
+      released[first] = 1'b1;
+      if (first == 0) core_rst_n = 1'b1;
+      if (first == 1) adc_rst_task_n = 1'b1;
+      if (first == 2) reg_rst_n = 1'b1;
+    end
     repeat (8) @(negedge reg_clk);
     note($sformatf("power-up resets released after %0.1f ns", length));
   endtask
@@ -914,6 +1010,31 @@ module cir_tb;
     end
   endtask
 
+  // Offer a burst to the FIFO while core_clk stands, so that the words beyond its depth drop at full
+  task automatic overflow_burst(int drops);
+    int previous;
+    previous = expected_overflow;
+    reg_lock();
+    repeat (40) @(negedge core_clk);
+    core_hold = 1'b1;
+    wait (core_stopped);
+    inject_left = FIFO_DEPTH + drops;
+    wait (inject_left == 0);
+    repeat (4) @(negedge adc_clk);
+    core_hold = 1'b0;
+    repeat (40) @(negedge core_clk);
+    reg_unlock();
+    expected_overflow = (previous + drops > 255) ? 255 : previous + drops;
+    check_fifo($sformatf("FIFO after %0d words over the depth offered with core_clk stopped", drops));
+  endtask
+
+  task automatic overflow_bursts();
+    int drops [0:9];
+    drops = '{1, 2, 3, 7, 13, 27, 53, 107, 100, 5};
+    for (int i = 0; i < 10; i++) overflow_burst(drops[i]);
+    note($sformatf("overflow: %0d bursts into a stopped core leave exact overflow counts up to %0d", 10, expected_overflow));
+  endtask
+
   // Refused writes while running
   task automatic refused_writes();
     logic [7:0]  addr [0:10];
@@ -946,6 +1067,11 @@ module cir_tb;
     end
     reg_expect(ADDR_STATUS, 32'h1 << ST_WRITE_REFUSED, 32'h0, "WRITE_REFUSED cleared after the refused writes");
     note("code_write: writes to SYMBOLS, LOOP, TRACK and CODE0 to CODE7 while running are refused and change nothing");
+
+    // Write START while running, which the images compared with the model show to change nothing
+    reg_write(ADDR_CTRL, 32'h1);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h1, "RUNNING after START while running");
+    note("code_write: START written while running");
   endtask
 
   // Register checks from reset
@@ -954,6 +1080,7 @@ module cir_tb;
     logic [31:0] mask [0:10];
     logic [31:0] value [0:10];
     logic [31:0] rdata;
+    logic [31:0] data;
     addr[0] = ADDR_SYMBOLS;
     mask[0] = 32'h0000_03FF;
     addr[1] = ADDR_LOOP;
@@ -1000,23 +1127,41 @@ module cir_tb;
     for (int n = 0; n < 11; n++) reg_expect(addr[n], 32'hFFFF_FFFF, value[n], "distinct value");
     note("regs: read-write registers hold their fields");
 
-    // Write read-only and unmapped addresses
-    reg_write(ADDR_ID, 32'h0);
-    reg_write(ADDR_CTRL, 32'h0);
-    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
-    for (logic [7:0] a = ADDR_FIFO; a <= ADDR_LOOP_FREQ; a++) reg_write(a, 32'hFFFF_FFFF);
-    for (int a = 0; a < 256; a++) begin
-      if (!((a >= 0 && a <= 10) || (a >= 16 && a <= 23))) reg_write(8'(a), 32'hFFFF_FFFF);
+    // Write every address outside the code registers with the complement of the code register
+    // that its low three address bits select, so that a write reaching a code register changes it
+    for (int c = 0; c < 8; c++) begin
+      value[3 + c] = rand32() & mask[3 + c];
+      reg_write(addr[3 + c], value[3 + c]);
     end
+    for (int a = 0; a < 256; a++) begin
+      if (a < 16 || a > 23) begin
+        data = ~value[3 + a % 8];
+        if (a == int'(ADDR_CTRL)) data = data & ~32'h3;
+        reg_write(8'(a), data);
+      end
+    end
+    for (int n = 0; n < 3; n++) value[n] = ~value[3 + int'(addr[n][2:0])] & mask[n];
     reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
     reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL");
-    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after writing ones");
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a write");
     for (logic [7:0] a = ADDR_FIFO; a <= ADDR_LOOP_FREQ; a++) reg_expect(a, 32'hFFFF_FFFF, 32'h0, "read-only register after a write");
     for (int a = 0; a < 256; a++) begin
       if (!((a >= 0 && a <= 10) || (a >= 16 && a <= 23))) reg_expect(8'(a), 32'hFFFF_FFFF, 32'h0, "unmapped address");
     end
-    for (int n = 0; n < 11; n++) reg_expect(addr[n], 32'hFFFF_FFFF, value[n], "value after the unmapped writes");
-    note("regs: read-only registers ignore writes, unmapped addresses read 0 and ignore writes");
+    for (int n = 0; n < 11; n++) reg_expect(addr[n], 32'hFFFF_FFFF, value[n], "register after writes to every other address");
+    note("regs: read-only registers ignore writes, unmapped addresses read 0 and ignore writes, no other write reaches a code register");
+
+    // Write the code registers with zeros in the fields of SYMBOLS, LOOP and TRACK, which hold ones
+    for (int n = 0; n < 3; n++) begin
+      value[n] = mask[n];
+      reg_write(addr[n], value[n]);
+    end
+    for (int c = 0; c < 8; c++) begin
+      value[3 + c] = rand32() & ~32'h0001_03FF & mask[3 + c];
+      reg_write(addr[3 + c], value[3 + c]);
+    end
+    for (int n = 0; n < 11; n++) reg_expect(addr[n], 32'hFFFF_FFFF, value[n], "register after the code register writes");
+    note("regs: code register writes reach no other register");
 
     // Restore the reset values
     reg_write(ADDR_SYMBOLS, 32'h7);
@@ -1149,10 +1294,31 @@ module cir_tb;
                    name, length));
   endtask
 
+  // Offer words inside a core reset, clear of both reset edges by more than the synchronizer delay
+  task automatic core_reset_with_words(int words);
+    real length;
+    @(negedge core_clk);
+    assert_core_reset();
+    #(5.0 * ADC_PERIOD_NS);
+    inject_left = words;
+    wait (inject_left == 0);
+    #(rand_real(5.0, 6.0) * ADC_PERIOD_NS);
+    length = $realtime - core_rst_fall;
+    core_rst_n = 1'b1;
+    repeat (8) @(negedge reg_clk);
+    if (drop_low != words || drop_high != words) fail($sformatf("bench counts %0d to %0d words in a core reset that it offered %0d", drop_low, drop_high, words));
+    check_fifo($sformatf("FIFO after %0d words offered inside a core reset", words));
+    note($sformatf("core reset for %0.1f ns with %0d words offered inside it: FIFO counts them", length, words));
+  endtask
+
   task automatic core_reset_disturbance();
     reset_in_traffic(1'b1, rand_real(CORE_RESET_MIN_NS + 5.0, 400.0));
+    check_fifo("FIFO after a core reset in traffic");
     #(rand_real(200.0, 600.0));
     reset_then_access(1'b1, rand_real(CORE_RESET_MIN_NS + 5.0, 400.0));
+    check_fifo("FIFO after a core reset with an access in its first cycle");
+    core_reset_with_words(37);
+    core_reset_with_words(300);
     reg_expect(ADDR_SYMBOLS, 32'hFFFF_FFFF, 32'h7, "SYMBOLS after a core reset");
     reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a core reset");
   endtask
@@ -1170,6 +1336,7 @@ module cir_tb;
     reg_expect(ADDR_LOOP, 32'hFFFF_FFFF, keep[1], "LOOP across a register port reset");
     reg_expect(ADDR_TRACK, 32'hFFFF_FFFF, keep[2], "TRACK across a register port reset");
     reg_expect(ADDR_CODE0, 32'hFFFF_FFFF, keep[3], "CODE0 across a register port reset");
+    check_fifo("FIFO across register port resets");
   endtask
 
   // Minimum-length resets swept across a register write and a sample burst
@@ -1252,6 +1419,7 @@ module cir_tb;
     end
     reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a minimum reset");
     expect_first_read("readout after a minimum reset");
+    check_fifo($sformatf("FIFO after a %s reset at offset %0d", kind_name(kind), offset));
   endtask
 
   task automatic reset_min_sweep(int kind);
@@ -1266,6 +1434,7 @@ module cir_tb;
     if (kind == KIND_CORE || kind == KIND_ALL) begin
       @(negedge core_clk);
       min_resets(kind);
+      check_fifo($sformatf("FIFO after a first %s reset", kind_name(kind)));
     end
     reg_read(ADDR_STATUS, status);
     stopped = !status[ST_RUNNING];
@@ -1327,7 +1496,8 @@ module cir_tb;
       if (mark == 0) return "core_reset+adc_reset+reg_reset+all_resets";
     end
     if (is_test("overflow") && mark == 0) return "core_reset";
-    if ((is_test("code_write") || is_test("first_image") || is_test("loop")) && mark == 0) return "stop";
+    if ((is_test("code_write") || is_test("first_image") || is_test("loop") || is_test("backpressure")) && mark == 0) return "stop";
+    if (is_test("code_write") && mark == 1) return "stop";
     return "none";
   endfunction
 
@@ -1368,12 +1538,22 @@ module cir_tb;
           #(rand_real(CORE_RESET_MIN_NS + 5.0, 300.0));
           core_rst_n = 1'b1;
           repeat (8) @(negedge reg_clk);
+          check_fifo("FIFO after the core reset at the segment mark");
+          if (is_test("overflow")) overflow_bursts();
         end
         if (has_kind(kinds, "stop")) begin
           reg_write(ADDR_CTRL, 32'h2);
           reg_read(ADDR_STATUS, status);
           if (status[ST_RUNNING]) fail($sformatf("STOP leaves RUNNING set (STATUS 0x%08x)", status));
           note("STOP at the segment mark clears RUNNING");
+        end
+
+        // Run the core faster than nominal while it tracks a lag of the first row
+        // At the nominal clock ratio an idle read cycle comes only every tenth word, so a
+        // single pause cycle would already keep the reads after the tracked word consecutive.
+        if (is_test("loop") && s == 1) begin
+          core_period_ns = FAST_CORE_NS;
+          note($sformatf("loop: core_clk at %0.1f ns from here, so that the reads after a tracked word depend on both pause cycles", FAST_CORE_NS));
         end
       end
       apply_segment_regs(s);
@@ -1443,11 +1623,13 @@ module cir_tb;
     reg_expect(ADDR_LOOP_PHASE, 32'hFFFF, meta_mem[6], "LOOP_PHASE");
     reg_expect(ADDR_LOOP_FREQ, 32'hFFFF, meta_mem[7], "LOOP_FREQ");
     reg_expect(ADDR_STATUS, STATUS_COMPARED, meta_mem[8], "STATUS");
+    check_fifo("FIFO at the end of the run");
     reg_read(ADDR_FIFO, rdata);
     note($sformatf("final registers match: PEAK_LAG %0d, PEAK_MAG %0d, LOOP_PHASE 0x%04x, LOOP_FREQ 0x%04x, STATUS bits 0x%03x; FIFO 0x%04x",
                    meta_mem[4], meta_mem[5], meta_mem[6], meta_mem[7], meta_mem[8] & STATUS_COMPARED, rdata[15:0]));
     note($sformatf("%0d requests (%0d cleared by core resets), %0d responses, %0d request stalls, %0d register accesses, %0d core and %0d register port resets",
                    requests_accepted, requests_flushed, responses_taken, request_stalls, reg_access_count, core_resets, reg_resets));
+    note($sformatf("%0d FIFO reads matched the words dropped at full and offered during core resets", fifo_checks));
     if (requests_accepted - requests_flushed != responses_taken) fail("requests and responses differ in number");
     if (is_test("backpressure") && request_stalls == 0) fail("backpressure never filled the request queue");
     if (is_test("hold_overrun")) begin
@@ -1529,6 +1711,7 @@ module cir_tb;
       handle_images();
       read_held_images();
     join_none
+    check_fifo("FIFO after power-up");
     if (is_test("regs")) register_tests_from_reset();
     apply_segment_regs(0);
     config_ready = 1'b1;

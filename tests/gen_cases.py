@@ -100,11 +100,15 @@ class Run:
     def release(self):
         self.lines[-1] |= model.STIM_RELEASE
 
-    def adc_reset(self, cycles=4, before=3, after=4):
-        # Keep smp_valid low around the reset, because the input register and the
-        # reset synchronizer make the fate of neighbouring words cycle dependent
+    def adc_reset(self, cycles=4, before=3, after=4, refused=0):
+        # Keep smp_valid low before the reset, because the reset clears a word still in
+        # the input register, which the interface leaves open
         self.idle(before)
         self.lines.extend([model.STIM_ADC_RESET | model.STIM_VALID | 0x5A5A] * cycles)
+
+        # Offer words while the release passes the synchronizer, which the block refuses
+        assert refused <= 2
+        self.lines.extend([model.STIM_VALID | 0xA5A5] * refused)
         self.idle(after)
 
     def mark(self, disturbance):
@@ -356,9 +360,9 @@ def gaps():
     run.idle(2000)
     run.words_to(126, after=7)
 
-    # Break the next one with an adc reset
+    # Break the next one with an adc reset, offering words from the first cycle after it
     run.words_to(100, after=6)
-    run.adc_reset()
+    run.adc_reset(after=0, refused=2)
     run.words_to(126, after=7)
     run.words_to(60)
     run.expected_images = [4]
@@ -439,7 +443,15 @@ def backpressure():
     run.configure(code, 8, loop=loop_register(1, 5))
     run.idle(16)
     run.words_to(40, after=8 * 4)
-    run.expected_images = [4]
+    run.mark("stop")
+
+    # Give two near-equal paths plateaus that begin in lane 7, so that a later lag of a
+    # lane overtakes its held peak by a small margin
+    paths = [model.Path(15, 0.8 - 0.4j), model.Path(31, 0.85 - 0.42j), model.Path(1003, 0.25)]
+    run.channel = Channel(code, paths, carrier_step=-0.0003, noise=0.6, seed=20)
+    run.configure(code, 8, loop=loop_register(1, 5), stop_first=True)
+    run.words_to(40, after=8 * 4)
+    run.expected_images = [4, 4]
     return run
 
 
@@ -494,7 +506,20 @@ def code_write():
     run.configure(code_b, 9, loop=loop_register(2, 6), stop_first=True)
     run.words_to(126, after=17)
     run.words_to(45)
-    run.expected_images = [2, 2]
+    run.mark("stop")
+
+    # Let words pass while the block is stopped, so that no image starts
+    run.channel = Channel(code_a, paths, carrier_step=-0.0002, noise=0.5, seed=17)
+    run.configure(code_a, 3, loop=loop_register(1, 5), start=False)
+    run.words_to(126, after=3)
+    run.words_to(60)
+    run.mark("none")
+
+    # Start once more
+    run.writes([(model.ADDR_CTRL, 1)])
+    run.words_to(126, after=3)
+    run.words_to(95)
+    run.expected_images = [2, 2, 0, 1]
     return run
 
 
@@ -525,10 +550,10 @@ def loop():
     run.words_to(70)
     run.mark("stop")
 
-    # Track a fixed lag
-    paths = [model.Path(12, 0.5 - 0.8j), model.Path(330, 0.3 - 0.1j)]
+    # Track a fixed lag in the first row, whose word opens each symbol
+    paths = [model.Path(4, 0.5 - 0.8j), model.Path(330, 0.3 - 0.1j)]
     run.channel = Channel(code, paths, carrier_step=0.0005, noise=0.5, seed=16)
-    run.configure(code, 8, loop=loop_register(1, 5), track=(1 << 16) | 13, stop_first=True)
+    run.configure(code, 8, loop=loop_register(1, 5), track=(1 << 16) | 5, stop_first=True)
     run.words_to(126, after=15)
     run.words_to(75)
     run.expected_images = [4, 2]
