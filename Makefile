@@ -100,8 +100,8 @@ $(BUILD)/views.done: $(call hash,$(VIEWS_INPUTS))
 views: $(BUILD)/views.done
 
 # Synthesis
-SYNTH_INPUTS := flow/synth.tcl $(sort $(wildcard rtl/*.sv))
-$(BUILD)/1_synth.v: $(call hash,$(SYNTH_INPUTS))
+SYNTH_INPUTS := flow/synth.tcl design.json $(sort $(wildcard rtl/*.sv))
+$(BUILD)/1_synth.v: $(call hash,$(SYNTH_INPUTS)) $(HASH)/views.sha
 	@mkdir -p $(LOGS)
 	yosys -c flow/synth.tcl 2>&1 | tee $(LOGS)/1_synth.log
 	test -s $@
@@ -193,7 +193,15 @@ $(BUILD)/3_place.def: $(BUILD)/3_place.odb
 .PHONY: ci-flow ci
 ci-flow: $(BUILD)/3_1_global.odb check-flow-fault
 
-ci: ci-flow
+# The project's test command: sign-off's function checks, the model's tests, the flow
+# through placement with its checks, and sign-off's early checks on the placed design
+CI_OUT := build/ci
+
+ci:
+	signoff run signoff/cir.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/function
+	python3 -m pytest -q tests/test_model.py
+	$(MAKE) ci-flow check-floorplan check-floorplan-fault
+	signoff run signoff/cir.toml --early $(BUILD)/3_place.odb -j 8 --out $(CI_OUT)/early
 
 .PHONY: clean
 clean:

@@ -349,69 +349,80 @@ Size
      - 1
      - 700
      - 700
-     -
+     - 1,362
    * - Lane window and tap gates
      - 8
      - 760
      - 6,100
-     -
+     - 6,104
    * - Sum trees
      - 8
      - 950
      - 7,600
-     -
+     - 15,448
    * - Rotator (``PHASOR_BITS`` = 5)
      - 8
      - 700
      - 5,600
-     -
+     - 7,048 (``PHASOR_BITS`` = 4)
    * - Read-modify-write and bank control
      - 8
      - 450
      - 3,600
-     -
+     - 3,708
    * - Peak tracker, lanes and final compare
      - 8 + 1
      - 150
      - 1,350
-     -
+     - 5,567
    * - Carrier loop
      - 1
      - 1,200
      - 1,200
-     -
+     - 1,315
    * - Register file, code register, register port
      - 1
      - 1,300
      - 1,300
-     -
+     - 1,448
    * - Readout
      - 1
      - 1,200
      - 1,200
-     -
+     - 1,099
    * - SRAM input hold delay cells
      - 8
      - 96
      - 770
+     - 0 (added after the clock tree)
+   * - Control, synchronizers, clock gates and top
      -
+     -
+     -
+     - 559
    * - Total
      -
      -
      - about 29,400
-     -
+     - 43,658
 
-The planned figures are estimates. The last column is filled in from the
-first synthesis report. No synthesis has been run yet, so it is empty.
+The planned figures are estimates. The last column comes from the synthesis
+report of ``make synth`` (``build/cir/1_synth_stat.txt``) at the commit that
+set ``PHASOR_BITS`` to 4 with delay-driven mapping and Kogge-Stone adders,
+before scan flops,
+buffering and ties. The sum trees, the peak trackers and the rotators are
+where the count exceeds the plan: a 127-input population count needs about
+125 full adders, and the kit has no adder cell, so each takes four to five
+gates.
 
 The hold delay cells are counted at two for each register-driven SRAM input.
 These are the 48 inputs ``A_ADDR``, ``B_ADDR`` and ``B_DIN`` of every macro,
 384 in all, because the wrapper ties the others.
 
-``PHASOR_BITS`` (4 to 7, planned 5) is the parameter that moves the size, by
-about 1,000 cells a step. It is set after the first synthesis to come
-nearest to the 32,000 cells of the specification. Throughput does not
-depend on it.
+``PHASOR_BITS`` (4 to 7, planned 5) is the parameter that moves the size. The
+first synthesis gave 54,188 cells at 5 and 52,345 at 4, about 1,800 cells a
+step, so 4 comes nearest the 32,000 cells of the specification and is the
+built value. Throughput does not depend on it.
 
 Floorplan
 ---------

@@ -30,6 +30,11 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
 detailed_placement
+
+# Repair the slews that timing repair left, then legalize again
+estimate_parasitics -placement
+repair_design
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -35,6 +35,13 @@ setattr -set keep 1 */t:sg13g2_slgcp_1 */t:RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # Run generic synthesis module by module
 synth -top $top -run :fine
+
+# Map adders with Kogge-Stone carry trees, which took the loop filter's cycle
+# from 34 to 30 gate levels where the default Brent-Kung trees are used
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
 synth -top $top -run fine:check
 chformal -remove
 opt_clean -purge
@@ -52,16 +59,16 @@ foreach cell $dont_use {
 dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt -purge
 
-# Map logic for delay with the script of the flow's ABC_AREA setting, which met the period
-# here where the default script did not. Its buffering pass is left out, because the flow
-# buffers after placement on real wires.
+# Map logic with ABC's own delay script and a 6 ns target on the aged view, leaving
+# room for wires and setup. The area-recovery script of the stock flow mapped the
+# loop filter's subtract, shift and saturating add into ripple chains of about 60
+# gates here (8.1 ns placed); this script gave fewer cells and log-depth adders.
 set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 6.0"
 close $constraints
 setundef -zero
-abc -liberty $cell_lib {*}$dont_use_args -constr $out/abc.constr \
-  -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
+abc -liberty $cell_lib {*}$dont_use_args -constr $out/abc.constr -D 6000
 opt_clean -purge
 
 # Tie constants

@@ -56,19 +56,14 @@ module cir_loop #(
     end
   end
 
-  // Register the detector's two products
-  logic signed [13:0] product_qi;
-  logic signed [13:0] product_iq;
-
-  always_ff @(posedge clk) begin
-    product_qi <= track_q * loop_ni;
-    product_iq <= track_i * loop_nq;
-  end
-
-  // Take their difference in the filter's cycle, which has the time to spare
+  // Detect the phase error
+  // Both products and their difference form one sum of partial products, so
+  // synthesis builds a single carry-save tree and one final adder for them.
   logic signed [14:0] error_value;
 
-  assign error_value = 15'(product_qi) - 15'(product_iq);
+  always_ff @(posedge clk) begin
+    error_value <= 15'(track_q * loop_ni) - 15'(track_i * loop_nq);
+  end
 
   // Filter: proportional step and saturating integrator
   logic signed [14:0] proportional;
