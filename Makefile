@@ -197,7 +197,7 @@ ci-flow: $(BUILD)/3_1_global.odb check-flow-fault
 # through placement with its checks, and sign-off's early checks on the placed design
 CI_OUT := build/ci
 
-ci:
+ci: $(BUILD)/views.done
 	signoff run signoff/cir.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/function
 	python3 -m pytest -q tests/test_model.py
 	$(MAKE) ci-flow check-floorplan check-floorplan-fault
