@@ -21,12 +21,15 @@ The block is **not signed off**. This is the trial netlist: RTL, model,
 testbench, constraints and the flow through detailed placement. Clock trees,
 routing, GDS and the full `signoff run` come with the next milestone.
 
+The figures below come from commit 647f3bf; later commits change no RTL,
+bench or flow script.
+
 | target (specification) | measured | run, commit |
 |---|---|---|
-| sustained sample rate, `bench_msps` >= 998.4 | 998.4 | `signoff run --only bench`, COMMIT_BENCH |
+| sustained sample rate, `bench_msps` >= 998.4 | 998.4 | `signoff run --only bench`, 647f3bf |
 | 64-lag window while accumulating, `bench_window_cycles` <= 1500 | 713 | same run |
-| mutants: 85 % of 30, 70 % of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants`, COMMIT_MUT |
-| placed setup slack at the aged slow corner, within 5 % of the period (-0.36 ns) | -0.44 ns (TNS -1.79 ns), open | runs/003-detector-and-filter.rst, COMMIT_PLACE |
+| mutants: 85 % of 30, 70 % of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants`, 647f3bf (rerun in a clean-clone CI run) |
+| placed setup slack at the aged slow corner, within 5 % of the period (-0.36 ns) | -0.44 ns (TNS -1.79 ns), open | runs/003-detector-and-filter.rst, 647f3bf |
 | 3:2 outline, 52 % starting utilization | die 2217.12 x 1477.98 um, 51.94 % | same run |
 | cells, planned about 32,000 | 43,658 after synthesis (PHASOR_BITS 4) | same run |
 | carrier loop within six cycles | six by construction, loop timing checked bit-exact by the bench against the model | bench |
