@@ -22,7 +22,7 @@ testbench, constraints and the flow through detailed placement. Clock trees,
 routing, GDS and the full `signoff run` come with the next milestone.
 
 The figures below come from commit 647f3bf; later commits change no RTL,
-bench or flow script.
+bench case or flow stage.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
