@@ -346,9 +346,11 @@ module cir_tb;
   // Check that the case exercises the subject of its run
   task automatic check_case_subject();
     bit found;
+    bit [3:0] saturated;
 
     if (is_test("gaps") && !meta_mem[8][ST_STREAM_GAP]) fail("case expects no STREAM_GAP, so it tests no gap");
     if (is_test("gaps") && stim_refused == 0) fail("case offers no word in the release of an adc reset");
+    if (is_test("gaps") && !meta_mem[8][ST_LOOP_SLIP]) fail("case expects no LOOP_SLIP, so no burst ends at a tracked word");
     if (is_test("code_write") && (meta_segments < 4 || meta_mem[9][23:16] != 8'd0)) fail("case has no stopped segment without images");
     if (is_test("overflow") && meta_segments < 2) fail("case has no second segment");
     if (is_test("hold_overrun")) begin
@@ -361,12 +363,14 @@ module cir_tb;
     end
     if ((is_test("reset_min") || is_test("code_write")) && stim_marks < 1) fail("case has no segment mark");
     if (is_test("saturation")) begin
-      found = 1'b0;
+      saturated = '0;
       for (int i = 0; i < meta_images * LAGS; i++) begin
-        if (expect_mem[i][15:0] == 16'h7FFF || expect_mem[i][15:0] == 16'h8000 ||
-            expect_mem[i][31:16] == 16'h7FFF || expect_mem[i][31:16] == 16'h8000) found = 1'b1;
+        if (expect_mem[i][15:0] == 16'h7FFF) saturated[0] = 1'b1;
+        if (expect_mem[i][15:0] == 16'h8000) saturated[1] = 1'b1;
+        if (expect_mem[i][31:16] == 16'h7FFF) saturated[2] = 1'b1;
+        if (expect_mem[i][31:16] == 16'h8000) saturated[3] = 1'b1;
       end
-      if (!found) fail("case expects no saturated word");
+      if (saturated != 4'b1111) fail($sformatf("case lacks saturated words (found I max, I min, Q max, Q min: %b)", saturated));
     end
     if (is_test("loop")) begin
       found = 1'b0;
@@ -887,6 +891,22 @@ module cir_tb;
     end
   endtask
 
+  // Place a window over the first saturated word of an image
+  function automatic int saturated_window(int image, int lags);
+    logic [31:0] word;
+    int start;
+    for (int lag = 0; lag < LAGS; lag++) begin
+      word = expected_word(image, lag);
+      if (word[15:0] == 16'h7FFF || word[15:0] == 16'h8000 || word[31:16] == 16'h7FFF || word[31:16] == 16'h8000) begin
+        start = lag - rand_range(0, lags - 1);
+        if (start < 0) start = 0;
+        if (start > LAGS - lags) start = LAGS - lags;
+        return start;
+      end
+    end
+    return rand_range(0, LAGS - lags);
+  endfunction
+
   // Image handler: window check and release
   int  window_lags = 0;
   longint worst_window = 0;
@@ -912,6 +932,7 @@ module cir_tb;
       else window_lags = 7 * symbols;
       if (window_lags > 0) begin
         start = rand_range(0, LAGS - window_lags);
+        if (is_test("saturation")) start = saturated_window(i, window_lags);
         w = new_window();
         for (int lag = start; lag < start + window_lags; lag++) queue_read(i, half, lag, 1'b1, w);
         if (is_test("backpressure")) begin
@@ -1166,6 +1187,70 @@ module cir_tb;
     // Restore the reset values
     reg_write(ADDR_SYMBOLS, 32'h7);
     for (int n = 1; n < 11; n++) reg_write(addr[n], 32'h0);
+  endtask
+
+  // Reset synchronizer bypass in scan_mode
+  // Count the clock edges from a reset release to the port's first response. In scan_mode the
+  // reset acts directly, so the count drops by the two synchronizer stages.
+  task automatic core_release_edges(bit scan, output int edges);
+    scan_mode = scan;
+    @(negedge core_clk);
+    assert_core_reset();
+    #(CORE_RESET_MIN_NS);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    edges = 0;
+    do begin
+      @(negedge core_clk);
+      edges++;
+    end while (rd_req_ready !== 1'b1 && edges < 20);
+    repeat (4) @(negedge core_clk);
+    scan_mode = 1'b0;
+  endtask
+
+  task automatic reg_release_edges(bit scan, output int edges);
+    scan_mode = scan;
+    @(negedge reg_clk);
+    assert_reg_reset();
+    cfg_we = 1'b0;
+    cfg_addr = ADDR_ID;
+    cfg_req = 1'b1;
+    #(REG_RESET_MIN_NS);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    edges = 0;
+    do begin
+      @(negedge reg_clk);
+      edges++;
+    end while (cfg_ack !== 1'b1 && edges < 40);
+    if (cfg_rdata !== ID_VALUE) fail($sformatf("ID read held across a register port reset returns 0x%08x", cfg_rdata));
+    cfg_req = 1'b0;
+    while (cfg_ack) @(negedge reg_clk);
+    repeat (4) @(negedge reg_clk);
+    scan_mode = 1'b0;
+  endtask
+
+  task automatic scan_mode_resets();
+    int normal_edges;
+    int scan_edges;
+    reg_lock();
+    core_release_edges(1'b0, normal_edges);
+    core_release_edges(1'b1, scan_edges);
+    if (normal_edges - scan_edges != 2) begin
+      fail($sformatf("rd_req_ready rises %0d core_clk edges after core_rst_n, %0d in scan_mode: not two edges earlier",
+                     normal_edges, scan_edges));
+    end
+    note($sformatf("regs: rd_req_ready rises %0d core_clk edges after core_rst_n, %0d in scan_mode", normal_edges, scan_edges));
+    reg_release_edges(1'b0, normal_edges);
+    reg_release_edges(1'b1, scan_edges);
+    if (scan_edges >= normal_edges) begin
+      fail($sformatf("a request held across reg_rst_n is acknowledged %0d reg_clk edges after it, %0d in scan_mode",
+                     normal_edges, scan_edges));
+    end
+    note($sformatf("regs: a request held across reg_rst_n is acknowledged %0d reg_clk edges after it, %0d in scan_mode",
+                   normal_edges, scan_edges));
+    reg_unlock();
+    check_fifo("FIFO after the scan_mode resets");
   endtask
 
   task automatic register_tests_running();
@@ -1712,7 +1797,10 @@ module cir_tb;
       read_held_images();
     join_none
     check_fifo("FIFO after power-up");
-    if (is_test("regs")) register_tests_from_reset();
+    if (is_test("regs")) begin
+      scan_mode_resets();
+      register_tests_from_reset();
+    end
     apply_segment_regs(0);
     config_ready = 1'b1;
     fork

@@ -1,0 +1,32 @@
+# Four-state and carrier loop checks in Icarus Verilog
+
+VERIFY_OUT ?= build/verify
+
+.PHONY: fourstate fourstate-fault loop-cycles loop-cycles-fault
+
+# Simulate the RTL and the synthesized netlist with every register unknown at power-up
+fourstate: $(NETLIST)
+	python3 scripts/fourstate.py --out $(VERIFY_OUT)/fourstate_rtl
+	python3 scripts/fourstate.py --netlist $(NETLIST) --out $(VERIFY_OUT)/fourstate_netlist
+
+# Remove one output register's reset in a copy of each: the check must fail on both
+fourstate-fault: $(NETLIST)
+	if python3 scripts/fourstate.py --fault --out $(VERIFY_OUT)/fourstate_rtl_fault; then \
+	  echo "FAIL: fourstate.py passed the RTL with a reset removed"; exit 1; \
+	fi
+	echo "PASS: fourstate.py rejected the RTL with a reset removed"
+	if python3 scripts/fourstate.py --netlist $(NETLIST) --fault --out $(VERIFY_OUT)/fourstate_netlist_fault; then \
+	  echo "FAIL: fourstate.py passed the netlist with a reset removed"; exit 1; \
+	fi
+	echo "PASS: fourstate.py rejected the netlist with a reset removed"
+
+# Count the cycles from the tracked correlator output to the distribution registers
+loop-cycles:
+	python3 scripts/loop_cycles.py --out $(VERIFY_OUT)/loop_cycles
+
+# Add one register stage in a copy of the RTL: the check must fail
+loop-cycles-fault:
+	if python3 scripts/loop_cycles.py --fault --out $(VERIFY_OUT)/loop_cycles_fault; then \
+	  echo "FAIL: loop_cycles.py passed the RTL with an extra register stage"; exit 1; \
+	fi
+	echo "PASS: loop_cycles.py rejected the RTL with an extra register stage"
