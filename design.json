@@ -12,6 +12,7 @@
     "rtl/cir_lane_peak.sv",
     "rtl/cir_lane.sv",
     "rtl/cir_fifo.sv",
+    "rtl/cir_code_store.sv",
     "rtl/cir_regs.sv",
     "rtl/cir_readout.sv",
     "rtl/cir_control.sv",
@@ -21,20 +22,48 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.2859, "target_ns": 7.2859},
-    {"port": "adc_clk", "period_ns": 8.0128, "target_ns": 8.0128},
-    {"port": "reg_clk", "period_ns": 26.0416, "target_ns": 26.0416}
+    {
+      "port": "core_clk",
+      "period_ns": 7.2859,
+      "target_ns": 7.2859
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 8.0128,
+      "target_ns": 8.0128
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 26.0416,
+      "target_ns": 26.0416
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "adc_rst_n", "active": "low", "sync": false},
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "adc_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "cir_tb",
-    "files": ["tb/cir_tb.sv"],
+    "files": [
+      "tb/cir_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -53,9 +82,22 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/cir_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -121,6 +121,8 @@ module cir #(
   logic [9:0]   trk_override_lag;
   logic [126:0] code_nz;
   logic [126:0] code_sgn;
+  logic [126:0] code_nz_east;
+  logic [126:0] code_sgn_east;
   logic         running;
   logic         image_done_event;
   logic         overrun_event;
@@ -157,6 +159,8 @@ module cir #(
     .trk_override_lag (trk_override_lag),
     .code_nz          (code_nz),
     .code_sgn         (code_sgn),
+    .code_nz_east     (code_nz_east),
+    .code_sgn_east    (code_sgn_east),
     .running          (running),
     .image_done_event (image_done_event),
     .overrun_event    (overrun_event),
@@ -263,8 +267,8 @@ module cir #(
       .s1_half        (s1_half),
       .s1_m           (s1_m),
       .s1_loop_reset  (s1_loop_reset),
-      .code_nz        (code_nz),
-      .code_sgn       (code_sgn),
+      .code_nz        (j < 4 ? code_nz : code_nz_east),
+      .code_sgn       (j < 4 ? code_sgn : code_sgn_east),
       .phasor_cos     (phasor_cos),
       .phasor_sin     (phasor_sin),
       .rot_i          (rot_i[j]),

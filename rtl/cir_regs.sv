@@ -22,6 +22,8 @@ module cir_regs (
   output logic [9:0]   trk_override_lag,
   output logic [126:0] code_nz,
   output logic [126:0] code_sgn,
+  output logic [126:0] code_nz_east,
+  output logic [126:0] code_sgn_east,
 
   input  logic         running,
   input  logic         image_done_event,
@@ -72,6 +74,7 @@ module cir_regs (
   logic [31:0] read_data;
   logic [31:0] read_value;
   logic        code_address;
+  logic        code_write;
   logic        locked_address;
   logic        refused;
   logic        accepted;
@@ -209,17 +212,29 @@ module cir_regs (
   end
 
   // Write the code positions
-  for (genvar p = 0; p < 127; p++) begin : g_code
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        code_nz[p] <= 1'b0;
-        code_sgn[p] <= 1'b0;
-      end else if (accepted && code_address && core_address[2:0] == 3'(p / 16)) begin
-        code_nz[p] <= core_data[2 * (p % 16)];
-        code_sgn[p] <= core_data[2 * (p % 16) + 1];
-      end
-    end
-  end
+  // The east lanes read a copy of their own, since one register cannot reach all eight
+  // lanes across the die within a cycle. Both copies take every write in the same cycle.
+  assign code_write = accepted && code_address;
+
+  cir_code_store u_code_west (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .write    (code_write),
+    .row      (core_address[2:0]),
+    .data     (core_data),
+    .code_nz  (code_nz),
+    .code_sgn (code_sgn)
+  );
+
+  cir_code_store u_code_east (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .write    (code_write),
+    .row      (core_address[2:0]),
+    .data     (core_data),
+    .code_nz  (code_nz_east),
+    .code_sgn (code_sgn_east)
+  );
 
   // Pulse start and stop
   // A write with both bits set gives a stop alone.
