@@ -10,6 +10,7 @@ export DESIGN ?= cir
 export BUILD ?= build/$(DESIGN)
 export NETLIST ?= $(BUILD)/1_synth.v
 export FUNC_SDC ?= constraints/func.sdc
+export SHIFT_SDC ?= constraints/shift.sdc
 export VIEWS ?= build/views
 export REPORTS ?= $(BUILD)/reports
 LOGS := $(BUILD)/logs
@@ -46,9 +47,36 @@ export SCAN_MAP ?= sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
 export SCAN_ENABLE_PORT ?= scan_en
 
 # Placement
+export LANE_BAND_REACH ?= 60 40
+export LANE_FANOUT_LIMIT ?= 24
 export PLACE_DENSITY ?= 0.60
 export SETUP_MARGIN_NS ?= 0.0
 export THREADS ?= 8
+
+# Clock trees and routing
+export UNAGED_LIBS ?= $(CELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                      $(SRAM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+export MIN_CLOCK_LAYER ?= Metal4
+export CTS_ROOT_BUFFER ?= sg13g2_buf_16
+export CTS_BUFFERS ?= sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE ?= 8
+export CTS_CLUSTER_DIAMETER ?= 100
+export CTS_BUFFER_DISTANCE ?= 250
+export HOLD_MARGIN_NS ?= 0.03
+export TRUNK_MIN_WIDTH ?= 0.20
+export TRUNK_MIN_SPACING ?= 0.21
+export ROUTING_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export GRT_REPAIR ?= 1
+export ANTENNA_DIODE ?= sg13g2_antennanp
+export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export FINISH_FROM ?= 5_2_route
+export DENSITY_FILL ?= 1
+export FILL_RULES ?= $(PLATFORM_DIR)/fill.json
+export RCX_RULES ?= $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+BACKEND_SETTINGS := UNAGED_LIBS MIN_CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
+                    CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE HOLD_MARGIN_NS TRUNK_MIN_WIDTH \
+                    TRUNK_MIN_SPACING ROUTING_ADJUSTMENTS GRT_REPAIR ANTENNA_DIODE FILL_CELLS \
+                    FINISH_FROM DENSITY_FILL FILL_RULES RCX_RULES
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PY := openroad -no_init -no_splash -threads $(THREADS) -python -exit
@@ -57,7 +85,7 @@ QUIET := grep --line-buffered -v 'swig/python detected a memory leak'
 SETTINGS := DESIGN NETLIST FUNC_SDC VIEWS SRAM_MASTER TECH_LEF SC_LEF SRAM_LEF FAST_LIBS SETRC_TCL \
             TARGET_UTILIZATION ASPECT_RATIO CORE_MARGIN CHANNEL_WEIGHTS MACRO_HALO \
             CHANNEL_MAX_DENSITY PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL MIN_ROUTING_LAYER \
-            MAX_ROUTING_LAYER SCAN_MAP SCAN_ENABLE_PORT PLACE_DENSITY \
+            MAX_ROUTING_LAYER SCAN_MAP SCAN_ENABLE_PORT LANE_BAND_REACH LANE_FANOUT_LIMIT PLACE_DENSITY \
             SETUP_MARGIN_NS
 
 # Stage timer
@@ -84,6 +112,11 @@ $(HASH)/settings.sha: FORCE
 $(HASH)/views.sha: $(BUILD)/views.done FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(sort $(wildcard $(VIEWS)/*.lib)) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(HASH)/backend_settings.sha: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(foreach v,$(BACKEND_SETTINGS),'$(v)=$($(v))') > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 .PHONY: FORCE
@@ -135,21 +168,77 @@ $(BUILD)/2_pdn.odb: $(call hash,$(BUILD)/2_scan.odb flow/common.tcl flow/pdn.tcl
 .PHONY: pdn
 pdn: $(BUILD)/2_pdn.odb
 
+# Lane seeds in their bands
+$(BUILD)/2_lanes.odb: $(call hash,$(BUILD)/2_pdn.odb flow/lanes.py) $(HASH)/settings.sha
+	$(call timed,lanes,$(OPENROAD_PY) flow/lanes.py 2>&1 | $(QUIET) | tee $(LOGS)/2_6_lanes.log)
+	test -s $@
+
+.PHONY: lanes
+lanes: $(BUILD)/2_lanes.odb
+
 # Global placement with the flow failure checks
-$(BUILD)/3_1_global.odb: $(call hash,$(BUILD)/2_pdn.odb $(FUNC_SDC) flow/common.tcl flow/global_place.tcl) \
+$(BUILD)/3_1_global.odb: $(call hash,$(BUILD)/2_lanes.odb $(FUNC_SDC) flow/common.tcl flow/global_place.tcl) \
                          $(HASH)/views.sha $(HASH)/settings.sha
 	$(call timed,global_place,$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global.log)
 
 .PHONY: global-place
 global-place: $(BUILD)/3_1_global.odb
 
+# Scan chains stitched by placement
+$(BUILD)/3_2_stitch.odb: $(call hash,$(BUILD)/3_1_global.odb flow/scan_stitch.py rtl/cir_sync.sv rtl/cir_reset_sync.sv) \
+                         $(HASH)/settings.sha
+	$(call timed,stitch,$(OPENROAD_PY) flow/scan_stitch.py $(BUILD)/3_1_global.odb $@ 2>&1 | $(QUIET) | tee $(LOGS)/3_2_stitch.log)
+	test -s $@
+
+.PHONY: stitch
+stitch: $(BUILD)/3_2_stitch.odb
+
 # Repair and detailed placement
-$(BUILD)/3_place.odb: $(call hash,$(BUILD)/3_1_global.odb $(FUNC_SDC) flow/common.tcl flow/place.tcl) \
+$(BUILD)/3_place.odb: $(call hash,$(BUILD)/3_2_stitch.odb $(FUNC_SDC) flow/common.tcl flow/place.tcl) \
                       $(HASH)/views.sha $(HASH)/settings.sha
 	$(call timed,place,$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_2_place.log)
 
 .PHONY: place
 place: $(BUILD)/3_place.odb
+
+# Clock trees, repair and hold cells
+$(BUILD)/4_1_cts.odb: $(call hash,$(BUILD)/3_place.odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/cts.tcl) \
+                      $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
+	$(call timed,cts,$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log)
+
+# Hold repair in shift mode
+$(BUILD)/4_cts.odb: $(call hash,$(BUILD)/4_1_cts.odb $(SHIFT_SDC) flow/common.tcl flow/corners.tcl flow/shift_hold.tcl) \
+                    $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
+	$(call timed,shift_hold,$(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOGS)/4_2_shift.log)
+
+.PHONY: cts
+cts: $(BUILD)/4_cts.odb
+
+# Global routing, antennas and fill cells
+$(BUILD)/5_1_grt.odb: $(call hash,$(BUILD)/4_cts.odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/global_route.tcl) \
+                      $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
+	$(call timed,global_route,$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log)
+
+.PHONY: global-route
+global-route: $(BUILD)/5_1_grt.odb
+
+# Detailed routing
+$(BUILD)/5_2_route.odb: $(call hash,$(BUILD)/5_1_grt.odb flow/common.tcl flow/corners.tcl flow/detail_route.tcl) \
+                        $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
+	$(call timed,detail_route,$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log)
+
+.PHONY: route
+route: $(BUILD)/5_2_route.odb
+
+# Final database, DEF, netlist and parasitics
+$(BUILD)/final.odb: $(call hash,$(BUILD)/$(FINISH_FROM).odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/finish.tcl) \
+                    $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
+	$(call timed,finish,$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log)
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+.PHONY: finish
+finish: $(BUILD)/final.odb
 
 # Floorplan and scan targets
 .PHONY: check-floorplan check-floorplan-fault
@@ -194,15 +283,20 @@ $(BUILD)/3_place.def: $(BUILD)/3_place.odb
 ci-flow: $(BUILD)/3_1_global.odb check-flow-fault
 
 # The project's test command: sign-off's function checks, the model's tests, the flow
-# through placement with its checks, and sign-off's early checks on the placed design
+# through placement with its checks, the scan chains, and sign-off's early checks on the
+# placed design
 CI_OUT := build/ci
 
 ci: $(BUILD)/views.done
-	signoff run signoff/cir.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/function
+	signoff run signoff/cir.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/function
 	python3 -m pytest -q tests/test_model.py
 	$(MAKE) ci-flow check-floorplan check-floorplan-fault
+	$(MAKE) scan-report scan-report-fault DB=$(BUILD)/3_place.odb
 	signoff run signoff/cir.toml --early $(BUILD)/3_place.odb -j 8 --out $(CI_OUT)/early
 
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)
+
+# Project scripts
+-include $(sort $(wildcard mk/*.mk))

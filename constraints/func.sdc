@@ -121,6 +121,24 @@ set_max_delay -ignore_clock_latency -from $held_read_data -to [get_clocks reg_cl
 # Skip hold from the held read data, which is stable whenever the register port samples it.
 set_false_path -hold -from $held_read_data -to [get_clocks reg_clk]
 
+# Scan chain hops between clocks
+# Two chains start in adc_clk and reg_clk and continue in core_clk through a lockup latch,
+# and their first flops take scan_in, which is timed on core_clk. These hops carry data only
+# in shift mode, where one tester clock drives all three ports. The kit's scan flops check
+# SCD with scan_en held low, so the hops are bounded here like any other crossing. The
+# lockups exist only once the chains are stitched after global placement.
+set scan_heads [get_clocks {adc_clk reg_clk}]
+set_max_delay -ignore_clock_latency -from [get_ports scan_in*] -to $scan_heads 7.2859
+# Skip hold from scan_in into adc_clk and reg_clk, unrelated clocks in this mode.
+set_false_path -hold -from [get_ports scan_in*] -to $scan_heads
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups] > 0} {
+  # Bound the lockup latches into core_clk by the core period.
+  set_max_delay -ignore_clock_latency -from $lockups -to [get_clocks core_clk] 7.2859
+  # Skip hold from the lockups into core_clk, an unrelated clock in this mode.
+  set_false_path -hold -from $lockups -to [get_clocks core_clk]
+}
+
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 

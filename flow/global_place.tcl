@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set_thread_count $::env(THREADS)
-read_db [stage_db 2_pdn]
+read_db [stage_db 2_lanes]
 load_timing
 
 # Check constraints, macros and supplies
@@ -19,8 +19,8 @@ repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 global_connect
 
-# Place
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# Place from the lane seeds
+global_placement -skip_initial_place -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -2,21 +2,23 @@
 
 source flow/common.tcl
 set_thread_count $::env(THREADS)
-read_db [stage_db 3_1_global]
+read_db [stage_db 3_2_stitch]
 load_libraries
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
-# Buffer scan_en before the constraints are read
-# The functional SDC holds scan_en at 0 by case analysis, and repair_design leaves a
-# constant net alone, so the enable to every SCE pin is buffered first, to the SDC's
-# 0.6 ns data transition and the Liberty fanout of 8.
-set_max_transition 0.6 [current_design]
-set_max_fanout 8 [current_design]
-repair_design
-
+# Read the constraints, with the test controls free while repairing
+# The functional SDC holds scan_en and scan_mode at 0 by case analysis, and neither
+# buffer_ports nor repair_design touches a constant net, so the cases are lifted until the
+# reports. Their nets are then buffered to the 0.6 ns data transition and the Liberty
+# fanout of 8, and the clock nets, which the SDC names, are left to the tree builder.
 read_sdc_strict $::env(FUNC_SDC)
+set test_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_controls
+
+# Buffer the ports
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
@@ -40,7 +42,8 @@ check_placement -verbose
 global_connect
 check_supplies
 
-# Report
+# Report with the test controls held
+set_case_analysis 0 $test_controls
 estimate_parasitics -placement
 set reports $::env(REPORTS)
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \

@@ -3,11 +3,11 @@
 yosys -import
 
 set top cir
-set out build/cir
+set out $::env(BUILD)
 file mkdir $out
 
 # Map against the aged slow view, the corner that binds setup, so that ABC sizes for it.
-set views build/views
+set views $::env(VIEWS)
 set cell_lib $views/sg13g2_stdcell_aged15y_slow_1p08V_125C.lib
 set sram_lib $views/RM_IHPSG13_2P_256x32_c2_bm_bist_aged15y_slow_1p08V_125C.lib
 foreach lib [list $cell_lib $sram_lib] {

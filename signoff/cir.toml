@@ -125,5 +125,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; scan_out is tied low until then"
 
+# Lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from adc_clk or reg_clk into core_clk; each holds the last flop's data for half a cycle while shifting"
+
 [power]
 workload = "test=workload"

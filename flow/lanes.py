@@ -1,0 +1,176 @@
+# Lane seeds
+
+import os
+import re
+import sys
+from collections import Counter
+from random import Random
+
+import odb
+from openroad import Design, Tech
+
+build = os.environ["BUILD"]
+sram_master = os.environ["SRAM_MASTER"]
+halo_um = float(os.environ["MACRO_HALO"])
+inner_um, outer_um = (float(value) for value in os.environ["LANE_BAND_REACH"].split())
+fanout_limit = int(os.environ["LANE_FANOUT_LIMIT"])
+
+tech = Tech()
+design = Design(tech)
+design.readDb(f"{build}/2_pdn.odb")
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+core = block.getCoreArea()
+lane_pattern = re.compile(r"^g_lane\\?\[(\d)\\?\]\.")
+
+
+def to_dbu(value):
+    return int(round(value * dbu))
+
+
+# Seed each lane with its named cells
+lane_of = {}
+for inst in block.getInsts():
+    found = lane_pattern.match(inst.getName())
+    if found and not inst.getMaster().isBlock():
+        lane_of[inst.getName()] = int(found.group(1))
+seeded = len(lane_of)
+print(f"named lane cells {seeded}")
+if sorted(set(lane_of.values())) != list(range(8)):
+    sys.exit("ERROR: named cells of lanes 0 to 7 not found")
+
+# Spread the lanes over the unnamed logic
+# A logic cell joins a lane when every lane cell it touches, over nets of at most
+# LANE_FANOUT_LIMIT pins, is of that lane. Cells between lanes, or touching none, stay free.
+free = [inst for inst in block.getInsts()
+        if inst.getName() not in lane_of and not inst.getMaster().isBlock()
+        and str(inst.getMaster().getType()).startswith("CORE") and not inst.getName().startswith(("u_", "g_"))]
+print(f"unnamed logic cells {len(free)}")
+for sweep in range(1, 40):
+    joined = {}
+    for inst in free:
+        name = inst.getName()
+        if name in lane_of:
+            continue
+        lanes = set()
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+                continue
+            iterms = net.getITerms()
+            if len(iterms) > fanout_limit:
+                continue
+            for other in iterms:
+                lane = lane_of.get(other.getInst().getName())
+                if lane is not None:
+                    lanes.add(lane)
+        if len(lanes) == 1:
+            joined[name] = lanes.pop()
+    if not joined:
+        break
+    lane_of.update(joined)
+    print(f"sweep {sweep}: {len(joined)} cells joined a lane")
+print(f"lane cells {len(lane_of)} ({len(lane_of) - seeded} unnamed)")
+
+# Find each lane's band on its bank's pin edge
+# The two middle bands of a column share the gap between their banks.
+banks = {}
+for inst in block.getInsts():
+    if inst.getMaster().getName() == sram_master:
+        found = lane_pattern.match(inst.getName())
+        banks[int(found.group(1))] = inst
+if sorted(banks) != list(range(8)):
+    sys.exit(f"ERROR: expected banks of lanes 0 to 7, found {sorted(banks)}")
+halo = to_dbu(halo_um)
+bands = {}
+for lane, bank in banks.items():
+    box = bank.getBBox()
+    column = [other.getBBox() for other in banks.values() if abs(other.getBBox().xMin() - box.xMin()) < dbu]
+    if bank.getOrient() == "R0":
+        below = [other.yMax() for other in column if other.yMax() <= box.yMin()]
+        y_low = (max(below) if below else core.yMin()) + halo
+        y_high = box.yMin() - halo
+    else:
+        above = [other.yMin() for other in column if other.yMin() >= box.yMax()]
+        y_low = box.yMax() + halo
+        y_high = (min(above) if above else core.yMax()) - halo
+    bands[lane] = [box.xMin(), y_low, box.xMax(), y_high, bank.getOrient()]
+
+# Split a gap that two bands face, each taking the half at its own bank
+original = {lane: list(band) for lane, band in bands.items()}
+for lane, band in bands.items():
+    for other, other_band in original.items():
+        if other == lane or band[0] != other_band[0]:
+            continue
+        mine = original[lane]
+        if mine[1] < other_band[3] and other_band[1] < mine[3]:
+            middle = (max(mine[1], other_band[1]) + min(mine[3], other_band[3])) // 2
+            middle -= middle % to_dbu(3.78)
+            if band[4] == "R0":
+                band[1] = max(band[1], middle)
+            else:
+                band[3] = min(band[3], middle)
+
+# Widen each band toward the centre channel and the outer channel
+centre = (core.xMin() + core.xMax()) // 2
+for lane, band in bands.items():
+    inner, outer = to_dbu(inner_um), to_dbu(outer_um)
+    if band[2] <= centre:
+        band[0] = max(core.xMin(), band[0] - outer)
+        band[2] = band[2] + inner
+    else:
+        band[0] = band[0] - inner
+        band[2] = min(core.xMax(), band[2] + outer)
+
+# Seed each lane's cells in its band, and the rest in the centre channel
+# Global placement starts from these places. Started from one cloud, the eight lanes
+# interleave across the die, since each is tied to its bank only through a long pipeline.
+counts = Counter(lane_of.values())
+areas = Counter()
+for name, lane in lane_of.items():
+    master = block.findInst(name).getMaster()
+    areas[lane] += master.getWidth() * master.getHeight()
+for lane in range(8):
+    x0, y0, x1, y1, orient = bands[lane]
+    band_area = (x1 - x0) * (y1 - y0)
+    print(f"lane {lane}: band {x0 / dbu:.2f} {y0 / dbu:.2f} {x1 / dbu:.2f} {y1 / dbu:.2f}, "
+          f"{counts[lane]} cells, {areas[lane] / dbu / dbu:.0f} um2, "
+          f"{100.0 * areas[lane] / band_area:.1f} % of the band")
+    if areas[lane] > 0.7 * band_area:
+        sys.exit(f"ERROR: lane {lane} fills {100.0 * areas[lane] / band_area:.1f} % of its band")
+
+def shrink(low, high):
+    # Seed into the middle fifth, so that placement starts crowded and spreads the cells
+    # with its usual schedule, timing-driven steps included
+    middle = (low + high) // 2
+    half = max((high - low) // 10, to_dbu(8))
+    return middle - half, middle + half
+
+
+random = Random(1)
+all_rows = list(block.getRows())
+west_edge = max(band[2] for band in bands.values() if band[2] <= centre)
+east_edge = min(band[0] for band in bands.values() if band[0] > centre)
+seeded_cells = 0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock() or inst.isFixed() or not str(master.getType()).startswith("CORE"):
+        continue
+    lane = lane_of.get(inst.getName())
+    if lane is None:
+        x0, y0, x1, y1 = west_edge, core.yMin(), east_edge, core.yMax()
+    else:
+        x0, y0, x1, y1, orient = bands[lane]
+    x0, x1 = shrink(x0, x1)
+    y0, y1 = shrink(y0, y1)
+    rows = [row for row in all_rows if y0 <= row.getBBox().yMin() <= y1 - master.getHeight()]
+    row = rows[random.randrange(len(rows))]
+    site = row.getSite().getWidth()
+    x = x0 + site * random.randrange(max(1, (x1 - x0 - master.getWidth()) // site))
+    inst.setOrient(row.getOrient())
+    inst.setLocation(x - (x - row.getBBox().xMin()) % site, row.getBBox().yMin())
+    inst.setPlacementStatus("PLACED")
+    seeded_cells += 1
+print(f"seeded {seeded_cells} cells")
+
+design.writeDb(f"{build}/2_lanes.odb")
