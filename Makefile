@@ -72,6 +72,8 @@ export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export FINISH_FROM ?= 5_2_route
 export DENSITY_FILL ?= 1
 export FILL_RULES ?= $(PLATFORM_DIR)/fill.json
+# Metal fill leaves TopMetal2 to the chip (mk/gds.mk derives these rules from the platform's)
+export METAL_FILL_RULES ?= $(BUILD)/fill_rules.json
 export RCX_RULES ?= $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 BACKEND_SETTINGS := UNAGED_LIBS MIN_CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
                     CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE HOLD_MARGIN_NS TRUNK_MIN_WIDTH \
@@ -232,6 +234,7 @@ route: $(BUILD)/5_2_route.odb
 
 # Final database, DEF, netlist and parasitics
 $(BUILD)/final.odb: $(call hash,$(BUILD)/$(FINISH_FROM).odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/finish.tcl) \
+                    $(METAL_FILL_RULES) \
                     $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
 	$(call timed,finish,$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log)
 
@@ -293,6 +296,22 @@ ci: $(BUILD)/views.done
 	$(MAKE) ci-flow check-floorplan check-floorplan-fault
 	$(MAKE) scan-report scan-report-fault DB=$(BUILD)/3_place.odb
 	signoff run signoff/cir.toml --early $(BUILD)/3_place.odb -j 8 --out $(CI_OUT)/early
+
+# Full sign-off: rebuild every stage, run the command, then the project's own scripts
+# The scripts run on with -k after a failure, so that every miss is reported in one pass.
+SIGNOFF_OUT := build/signoff/cir
+SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault scan-report scan-report-fault \
+                   scan-shift scan-shift-fault trunk-report trunk-report-fault \
+                   transition-report transition-report-fault clock-report clock-report-fault \
+                   fourstate fourstate-fault loop-cycles loop-cycles-fault check-gds-fault
+
+.PHONY: signoff signoff-scripts
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds
+	signoff run signoff/cir.toml -j 8 --out $(SIGNOFF_OUT)
+	$(MAKE) -k signoff-scripts
+
+signoff-scripts:
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) NETLIST=$(BUILD)/final.v
 
 .PHONY: clean
 clean:

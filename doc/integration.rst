@@ -163,6 +163,61 @@ unless you assign it a smaller share. The drop in the chip's grid adds to
 the block's, so if your grid needs part of the 3 %, assign the block the
 rest.
 
+Power
+-----
+
+The block's drop is checked with the chip's TopMetal2 grid assumed as in the
+table below. Each rail is fed where a TopMetal2 strap crosses a TopMetal1
+strap of the same net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Straps
+     - Width
+     - Pitch of each net
+   * - Block, TopMetal1 (pins)
+     - Vertical, 29 for each net
+     - 2.2 um
+     - 75.6 um
+   * - Chip, TopMetal2 (assumed)
+     - Horizontal, VDD and VSS alternating 75 um apart, the first VDD strap
+       37.5 um above the block's lower edge
+     - 10 um
+     - 150 um
+
+This gives 290 feed points on ``VDD`` and 261 on ``VSS``. If your grid
+differs, give its pitch, width and offset to ``make feed-points`` and rerun
+the IR drop check with the new points. The drop depends little on the chip's
+pitch, because most of it lies in the block's Metal1 rails and stacked vias.
+
+On the placed block, before clock trees and routing, OpenROAD's power grid
+analysis at the typical corner gives the figures below (estimate). Every net
+is given the same switching activity, in transitions per ``core_clk`` cycle.
+A simulation without delays gives a data net at most one transition per
+cycle, so the second row bounds the drop of any simulated workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activity, chip TopMetal2 pitch
+     - Power, current
+     - Worst drop on ``VDD``
+     - Worst drop on ``VSS``
+   * - 0.25, 150 um
+     - 135 mW, 113 mA
+     - 5.3 mV (0.44 %)
+     - 7.0 mV (0.58 %)
+   * - 1.0, 150 um
+     - 350 mW, 292 mA
+     - 10.8 mV (0.90 %)
+     - 10.0 mV (0.83 %)
+   * - 1.0, 300 um
+     - 350 mW, 292 mA
+     - 11.2 mV (0.93 %)
+     - 10.7 mV (0.89 %)
+
 Scan
 ----
 

@@ -675,10 +675,10 @@ On the placed database at the typical corner, OpenROAD's power grid analysis
 gives the following drops (estimate). With every net switching 0.25 times per
 ``core_clk`` cycle the block draws 135 mW (113 mA), and the worst drop is
 5.3 mV on VDD and 7.0 mV on VSS. With every net switching in every cycle,
-more than any workload can reach, it draws 350 mW (292 mA) and the worst drop
-is 10.8 mV on VDD and 10.0 mV on VSS, under a third of the budget. Most of
-the drop lies in the Metal1 rails and the stacked vias, so a 300 um chip
-pitch adds less than 1 mV.
+the most that a simulation without delays can give, it draws 350 mW (292 mA)
+and the worst drop is 10.8 mV on VDD and 10.0 mV on VSS, under a third of the
+budget. Most of the drop lies in the Metal1 rails and the stacked vias, so a
+300 um chip pitch adds less than 1 mV.
 
 The tool's default activity propagation gives 313 mW instead, with a hot spot
 of 78 mV on VDD in the carrier loop's detector. It credits the nets of the

@@ -1,5 +1,5 @@
 # Lakeside-CIR sign-off
-include = "signoff/cir.limits.toml"
+include = ["signoff/cir.limits.toml", "signoff/cir.power.toml"]
 design = "design.json"
 
 [files]

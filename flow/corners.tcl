@@ -1,0 +1,99 @@
+# Corners after the tree
+
+# Read the aged slow, fast and unaged slow views
+# Hold is repaired on the unaged slow view too, since a new part is faster than the aged view
+# and can miss hold where the aged view passes.
+proc load_signoff_corners {} {
+  set slow_libs [lsort [glob -nocomplain $::env(VIEWS)/*.lib]]
+  if {[llength $slow_libs] == 0} {
+    error "no aged views in $::env(VIEWS)"
+  }
+  define_corners slow fast unaged
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+  foreach lib $::env(UNAGED_LIBS) {
+    read_liberty -corner unaged $lib
+  }
+  source $::env(SETRC_TCL)
+}
+
+# Read the constraints with the clocks propagated through the built tree
+proc load_tree_timing {} {
+  load_signoff_corners
+  set ::clock_tree_built 1
+  read_sdc_strict $::env(FUNC_SDC)
+}
+
+# Write setup, hold and electrical reports for a stage
+proc report_stage {stage} {
+  set reports $::env(REPORTS)
+  report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} > $reports/${stage}_setup_slow.rpt
+  foreach corner {fast unaged slow} {
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
+      > $reports/${stage}_hold_$corner.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+  set summary $reports/${stage}_summary.rpt
+  set out [open $summary w]
+  puts $out "setup_wns [sta::format_time [sta::worst_slack_cmd max] 3]"
+  puts $out "setup_tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
+  puts $out "hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
+  puts $out "hold_tns [sta::format_time [sta::total_negative_slack_cmd min] 3]"
+  foreach corner {slow fast unaged} {
+    set path [lindex [find_timing_paths -path_delay min -scenes $corner] 0]
+    puts $out "hold_wns_$corner [sta::format_time [$path slack] 3]"
+  }
+  puts $out "cells [llength [get_cells *]]"
+  close $out
+  report_design_area
+  exec cat $summary >@ stdout
+}
+
+# Find the clock trunk nets
+# Walk each clock tree from its port through buffers, inverters and clock gates. A net whose
+# loads are all tree cells is trunk; a net with a register or macro load is a leaf.
+proc trunk_nets {} {
+  set block [ord::get_db_block]
+  set trunk {}
+  set queue {}
+  foreach port {core_clk adc_clk reg_clk} {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set leaf 0
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      } else {
+        set leaf 1
+      }
+    }
+    if {!$leaf} {
+      lappend trunk $net
+    }
+    lappend queue {*}$next
+  }
+  return $trunk
+}
