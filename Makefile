@@ -65,20 +65,19 @@ export CTS_BUFFER_DISTANCE ?= 250
 export HOLD_MARGIN_NS ?= 0.03
 export TRUNK_MIN_WIDTH ?= 0.20
 export TRUNK_MIN_SPACING ?= 0.21
-export ROUTING_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
-export GRT_REPAIR ?= 1
+export ROUTING_ADJUSTMENTS ?= Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1
+export GRT_REPAIR ?= 0
 export ANTENNA_DIODE ?= sg13g2_antennanp
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export FINISH_FROM ?= 5_2_route
 export DENSITY_FILL ?= 1
-export FILL_RULES ?= $(PLATFORM_DIR)/fill.json
 # Metal fill leaves TopMetal2 to the chip (mk/gds.mk derives these rules from the platform's)
 export METAL_FILL_RULES ?= $(BUILD)/fill_rules.json
 export RCX_RULES ?= $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 BACKEND_SETTINGS := UNAGED_LIBS MIN_CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
                     CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE HOLD_MARGIN_NS TRUNK_MIN_WIDTH \
                     TRUNK_MIN_SPACING ROUTING_ADJUSTMENTS GRT_REPAIR ANTENNA_DIODE FILL_CELLS \
-                    FINISH_FROM DENSITY_FILL FILL_RULES RCX_RULES
+                    FINISH_FROM DENSITY_FILL METAL_FILL_RULES RCX_RULES
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PY := openroad -no_init -no_splash -threads $(THREADS) -python -exit
@@ -231,6 +230,19 @@ $(BUILD)/5_2_route.odb: $(call hash,$(BUILD)/5_1_grt.odb flow/common.tcl flow/co
 
 .PHONY: route
 route: $(BUILD)/5_2_route.odb
+
+# Parasitics of the routed database, from a session of their own
+$(BUILD)/5_2_route.spef: $(call hash,$(BUILD)/5_2_route.odb flow/extract.tcl) $(HASH)/backend_settings.sha
+	$(call timed,extract,EXTRACT_FROM=5_2_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_3_extract.log)
+
+# Repair on the routed database
+$(BUILD)/6_1_eco.odb: $(call hash,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(FUNC_SDC) flow/common.tcl \
+                        flow/corners.tcl flow/eco.tcl) \
+                      $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
+	$(call timed,eco,$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_1_eco.log)
+
+.PHONY: eco
+eco: $(BUILD)/6_1_eco.odb
 
 # Final database, DEF, netlist and parasitics
 $(BUILD)/final.odb: $(call hash,$(BUILD)/$(FINISH_FROM).odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/finish.tcl) \

@@ -82,16 +82,19 @@ run.
        reaches the loop over a pipelined path once per symbol. The lane
        select is static within a symbol and the detector's operands are
        9 and 5 bits.
-     - Placed timing of the detector's cycle (placement run), and the
-       loop-latency check (project script, not yet built)
+     - Placed timing of the detector's cycle (runs 003 and 004), and
+       ``make loop-cycles``, which measures six cycles in simulation and
+       fails on a copy with one more register stage
    * - DR8
      - Clocking the SRAM input registers from a later tap moves the SRAM
        hold shortfall to those registers' own inputs and scan inputs.
      - Medium
      - Delay cells at the SRAM input pins, about two
        ``sg13g2_dlygate4sd3_1`` each, and enables straight from registers.
-     - Hold at both corners in both modes after the clock tree (not yet
-       built)
+     - Hold repair after the clock tree at the aged slow, fast and unaged
+       slow corners in ``func`` (1,053 delay cells, 228 of them at SRAM
+       pins) and in ``shift`` (301 more), and sign-off's hold check on the
+       routed design (runs/005)
    * - R2-1
      - After the tracked lag changes, the detector compares the new lag's
        output with the old lag's reference.
@@ -122,8 +125,8 @@ run.
      - Hold is also checked and repaired at the slow corner with the
        unscaled kit Liberty, in both modes, with the same derates and
        uncertainty, beside the aged run. The rule is in the plan.
-     - Hold run on the unscaled slow view after the clock tree (not yet
-       built)
+     - Hold repair on the unscaled slow view after the clock tree, and
+       sign-off's hold check at that corner (runs/005)
    * - R2-4
      - The readout output budget of 2.327 ns was spent on clock offset from
        the mean, which assumes that the ranging engine's clock is late by
@@ -132,8 +135,12 @@ run.
      - The ``rd_`` outputs are constrained from the ``core_clk`` port with
        no credit for mean latency. The ``rd_`` output registers are clocked
        from an early branch with a stated maximum insertion.
-     - Port timing in mode ``func``, and the early branch with the clock
-       tree (not yet built)
+     - Port timing in mode ``func``. Open: an early branch (about 1.2 ns
+       of insertion against a mean of 2.3 ns) met the outputs with 1.0 ns
+       to spare, but the same registers take ``rd_rsp_ready`` through a
+       gate, and that input then missed by 1.36 ns. The routed design keeps
+       the tree's own clock, and the outputs miss (runs/005). The fix is to
+       register ``rd_rsp_ready`` ahead of the response registers.
    * - R2-5
      - ``rd_img_release`` did not say which image it frees when both are
        complete.

@@ -472,9 +472,11 @@ on Metal5 over the macros.
 
 The ``core_clk`` trunk runs down the centre channel on Metal4 and along each
 band on Metal5, both at double width by a non-default rule, so it crosses no
-macro. The ``rd_`` output registers in the east channel are clocked from an
-early branch with a stated maximum insertion, because the readout output
-budget gives no credit for the mean clock latency.
+macro. The readout output budget gives no credit for the mean clock
+latency, so the ``rd_`` output registers need an early branch of the tree.
+Such a branch is not built yet. The response registers also take
+``rd_rsp_ready`` through a gate, and an early capture clock takes the same
+time from that input path, so ``rd_rsp_ready`` must be registered first.
 
 Signals use Metal1 to Metal5. The power grid uses Metal1 rails, Metal5
 straps and TopMetal1 straps. Over a macro the Metal5 straps pick up the
@@ -522,7 +524,10 @@ Scan
 
 Scan flops replace every flop before the power grid is built. The flow
 stitches eight chains after global placement, within 5 % of each other in
-length, about 600 to 750 flops each. A chain changes clock domain at most
+length. The 7,590 scan flops give 948 or 949 in every chain, more than the
+first estimate of 600 to 750. Chain 0 starts with the 344 ``adc_clk`` flops
+and chain 3 with the 82 ``reg_clk`` flops, each followed through a lockup
+latch by ``core_clk`` flops. A chain changes clock domain at most
 once, through a lockup latch, and never ends on a synchronizer's first
 stage. The clock gates are ``sg13g2_slgcp_1`` behind ``cir_clock_gate``,
 with their test enable on ``scan_en``. The reset synchronizers are bypassed

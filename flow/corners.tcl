@@ -97,3 +97,35 @@ proc trunk_nets {} {
   }
   return $trunk
 }
+
+# Find every net of the clock trees, from the ports through buffers, inverters and gates
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set queue {}
+  foreach port {core_clk adc_clk reg_clk} {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}

@@ -6,6 +6,43 @@ set_thread_count $::env(THREADS)
 read_db [stage_db 5_1_grt]
 load_tree_timing
 
+# Split clock nets above the fanout limit
+# The tree builder can leave a root driving more loads than the kit's limit of 8 (the
+# reg_clk root drove 16), so the surplus loads get a buffer of their own.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+remove_fillers
+global_route -start_incremental
+set split 0
+foreach net [clock_nets] {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set limit $::env(CTS_CLUSTER_SIZE)
+  if {[llength $loads] <= $limit} {
+    continue
+  }
+  set kept [lsort $loads]
+  set added 0
+  while {[llength $kept] + $added > $limit} {
+    set moved [lrange $kept 0 [expr {$limit - 1}]]
+    set kept [lrange $kept $limit end]
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins [get_pins $moved] \
+      -buffer_name clock_split_$split -net_name clock_split_$split
+    puts "split [$net getName]: [llength $moved] loads moved to clock_split_$split"
+    incr added
+    incr split
+  }
+}
+detailed_placement
+global_route -end_incremental
+filler_placement $::env(FILL_CELLS)
+global_connect
+puts "clock nets split $split"
+
 # Route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -45,6 +45,14 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
+# Scan ports in func, held at 40 % of the core period each way; they carry no
+# functional data, and scan_en is held low in this mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.9144]
+output_ns = [0.0, 2.9144]
+
 # Crossings between adc_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"

@@ -1,0 +1,100 @@
+# Repair on the routed database
+
+source flow/common.tcl
+source flow/corners.tcl
+set_thread_count $::env(THREADS)
+read_db [stage_db 5_2_route]
+load_tree_timing
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set test_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_controls
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Read the routed wires' parasitics
+foreach corner {slow fast unaged} {
+  read_spef -corner $corner $::env(BUILD)/5_2_route.spef
+}
+puts "routed, before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/6_1_eco_before_electrical.rpt
+
+# Note each cell's master and place
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Hold the placed cells, so that only new and resized cells move
+remove_fillers
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+
+# Repair slews, setup and hold on the extracted parasitics
+global_route -start_incremental
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 5
+detailed_placement
+foreach inst $held {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Drop the wires of every net whose pins changed or moved
+set changed_nets [dict create]
+set new_cells 0
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      continue
+    }
+    incr changed_cells
+  } else {
+    incr new_cells
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $new_cells new cells, $changed_cells resized or moved, [dict size $changed_nets] nets rerouted"
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_1_congestion.rpt
+
+# Route the changed nets and fill the rows again
+detailed_route \
+  -droute_end_iter 64 \
+  -output_drc $::env(REPORTS)/6_1_eco_drc.rpt \
+  -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_supplies
+check_antennas -report_file $::env(REPORTS)/6_1_antennas.rpt
+write_db [stage_db 6_1_eco]
+
+# Report, with the placement estimate on the new nets
+set_case_analysis 0 $test_controls
+report_stage 6_1_eco
