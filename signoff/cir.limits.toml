@@ -86,3 +86,9 @@ min = 998.4
 [[goal]]
 figure = "bench_window_cycles"
 max = 1500
+
+# outline fixed at RTL freeze: 2233.92 x 1489.32 um, 3:2, 52 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3326900
+max = 3327150
