@@ -68,12 +68,12 @@
     "plusargs": [
       "+test=workload",
       "+test=resets",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2",
       "+test=gaps",
       "+test=overflow",
       "+test=hold_overrun",
       "+test=backpressure",
-      "+test=first_image",
+      "+test=first_image +verilator+rand+reset+2",
       "+test=code_write",
       "+test=saturation",
       "+test=loop",

@@ -6,7 +6,9 @@ specification* before design work began. The review worked concrete cases
 through the plan and recomputed its budgets, and each finding below is a
 fault shown by a failing case. Findings DR1 to DR8 come from the first review
 of the plan. Findings R2-1 to R2-6 come from a second review of the revised
-plan. Every fix is in *Lakeside-CIR plan* and *Lakeside-CIR interface*.
+plan. Findings S1 and S2 come from the first full sign-off run (runs/005),
+from a surviving mutant and from the setup slack. Every fix is in
+*Lakeside-CIR plan* and *Lakeside-CIR interface*.
 
 The last column names the bench test, script or flow run that covers each
 finding. Bench tests are the named runs of the self-checking testbench. A run
@@ -159,3 +161,30 @@ run.
        ``LOOP_SLIP`` is set if it ever does not.
      - Bench tests ``workload`` and ``loop``, in which ``LOOP_SLIP`` stays
        clear and the images match the model, which uses the same rule
+   * - S1
+     - A master that changes ``cfg_addr``, ``cfg_we`` or ``cfg_wdata``
+       while ``cfg_req`` is high had no stated outcome. A register port
+       that reloads the held access in every ``reg_clk`` cycle passed every
+       bench test, because a transfer without a reset reaches the core
+       before the next ``reg_clk`` edge.
+     - Low
+     - The access is taken at the first ``reg_clk`` edge that samples
+       ``cfg_req`` high, and later changes are ignored, as the interface's
+       Register port section states.
+     - Bench test ``regs``, which changes the access in every cycle of
+       transfers that wait for a core reset, that see no reset and that
+       span a register port reset. It fails when the held access is
+       reloaded in every cycle.
+   * - S2
+     - The code register drives the first sum-tree stage of every lane
+       across the die and misses setup at the slow corner (runs/005). A
+       two-cycle path there is safe only if no code bit changes while a
+       result that depends on it can still be used.
+     - Medium
+     - The code can be written only while the block is stopped, and a
+       write while running is refused. The path from the code registers to
+       the first sum-tree stage is timed as a two-cycle multicycle path
+       with that reason.
+     - The bench's code hold check in every run, and ``make
+       code-hold-fault``, in which a copy of the RTL accepts code writes
+       while running and the check stops bench test ``code_write``

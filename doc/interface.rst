@@ -411,6 +411,16 @@ stable. The block performs the access and raises ``cfg_ack``, with
 master then lowers ``cfg_req`` and the block lowers ``cfg_ack``. A new
 request may start once ``cfg_ack`` is low.
 
+The block takes ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` at the first
+rising edge of ``reg_clk`` at which it samples ``cfg_req`` high, which starts
+the transfer. A change of these inputs while ``cfg_req`` stays high is
+ignored. This holds before and after ``cfg_ack`` rises, and while the access
+waits for the end of a core reset. The register written, ``cfg_rdata`` and
+``cfg_ack`` then all belong to the access taken at the start of the transfer.
+A register port reset ends the transfer. If ``cfg_req`` is still high when
+that reset is released, the block starts a new transfer and performs the
+access present at its start as well.
+
 Resets
 ------
 

@@ -393,6 +393,16 @@ module cir_tb;
   real core_rst_fall = 0.0;
   int  reg_access_count = 0;
 
+  // Code hold state, kept by the code_hold check below
+  bit          hold_running = 0;
+  logic [31:0] hold_code  [0:7];
+  bit          hold_known [0:7] = '{default: 1'b0};
+  int          hold_checks = 0;
+
+  function automatic bit is_code(logic [7:0] addr);
+    return addr >= ADDR_CODE0 && addr <= ADDR_CODE7;
+  endfunction
+
   task automatic reg_lock();
     while (reg_busy) @(negedge reg_clk);
     reg_busy = 1'b1;
@@ -406,6 +416,13 @@ module cir_tb;
   task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] data,
                             output logic [31:0] rdata, input bit now = 1'b0);
     int waited;
+    logic [31:0] readback;
+
+    // Read the code before a START and before a STOP, so that code_hold knows and checks it
+    if (write && addr == ADDR_CTRL && (data[1] ? hold_running : data[0] && !hold_running)) begin
+      for (int row = 0; row < 8; row++) reg_access(1'b0, ADDR_CODE0 + 8'(row), 32'h0, readback);
+    end
+
     if (!now) @(negedge reg_clk);
     cfg_we = write;
     cfg_addr = addr;
@@ -428,6 +445,9 @@ module cir_tb;
       if (waited > 4000) fail($sformatf("cfg_ack stays high after address 0x%02x", addr));
     end
     reg_access_count++;
+
+    // Read back a code write made while running, which must be refused
+    if (write && is_code(addr) && hold_running) reg_access(1'b0, addr, 32'h0, readback);
   endtask
 
   task automatic reg_read(input logic [7:0] addr, output logic [31:0] rdata);
@@ -695,6 +715,10 @@ module cir_tb;
       end else if (rd_req_valid) begin
         request_stalls++;
       end
+    end else begin
+      // Check the first outputs after the power-up reset, before any request or word
+      assert (!rd_rsp_valid) else fail("rd_rsp_valid high after the power-up reset, with no request made");
+      assert (!rd_img_done) else fail("rd_img_done high after the power-up reset, with no word offered");
     end
   end
 
@@ -709,6 +733,7 @@ module cir_tb;
     else core_low_reg_cycles = 0;
     if (!reg_rst_n && $realtime - reg_rst_fall > 0.5 && cfg_ack) fail("cfg_ack high during a register port reset");
     if (core_low_reg_cycles > 3 && cfg_ack) fail("cfg_ack high three reg_clk cycles into a core reset");
+    if (!setup_done && reg_rst_n && cfg_ack) fail("cfg_ack high after the power-up reset, with no request made");
     if (setup_done && reg_rst_n) begin
       assert (!(cfg_ack && !prev_ack && !prev_req)) else fail("cfg_ack rose without cfg_req");
       assert (!(cfg_ack && prev_ack && cfg_rdata !== prev_rdata))
@@ -717,6 +742,69 @@ module cir_tb;
     prev_ack = cfg_ack;
     prev_req = cfg_req;
     prev_rdata = cfg_rdata;
+  end
+
+  // Code hold check
+  // The flow times the code registers to each lane's first sum-tree stage as a two-cycle path, which
+  // holds only if no code bit changes while the block runs or in the two core_clk cycles before a
+  // result that is used. This check counts the block as running from the request of a START to the
+  // acknowledge of a STOP or to a core reset. It learns the code from the reads that precede every
+  // START and fails when a code read during the run returns another value. The first accumulated
+  // word follows the request of its START by far more than two cycles, so the run covers those too.
+  bit          hold_req = 0;
+  bit          hold_ack = 0;
+  bit          hold_write = 0;
+  logic [7:0]  hold_addr = '0;
+  logic [31:0] hold_data = '0;
+
+  always @(posedge reg_clk) begin : code_hold
+    int row;
+
+    // Take the access at the start of a transfer, as the block does
+    if (cfg_req && !hold_req) begin
+      hold_write = cfg_we;
+      hold_addr = cfg_addr;
+      hold_data = cfg_wdata;
+      if (cfg_we && cfg_addr == ADDR_CTRL && cfg_wdata[0] && !cfg_wdata[1] && !hold_running) begin
+        for (int r = 0; r < 8; r++) begin
+          assert (hold_known[r]) else fail($sformatf("code hold: START with CODE%0d not read back since it last changed", r));
+        end
+        hold_running = 1'b1;
+      end
+    end
+
+    // Judge the access when it is acknowledged
+    if (cfg_ack && !hold_ack) begin
+      if (hold_write && hold_addr == ADDR_CTRL && hold_data[1]) hold_running = 1'b0;
+      if (is_code(hold_addr)) begin
+        row = int'(hold_addr - ADDR_CODE0);
+        if (hold_running && !hold_write) begin
+          assert (cfg_rdata === hold_code[row])
+            else fail($sformatf("code hold: CODE%0d reads 0x%08x while the block runs, but held 0x%08x at the START",
+                                row, cfg_rdata, hold_code[row]));
+          hold_checks++;
+        end else if (!hold_write) begin
+          hold_code[row] = cfg_rdata;
+          hold_known[row] = 1'b1;
+        end else if (!hold_running) begin
+          hold_known[row] = 1'b0;
+        end
+      end
+    end
+    hold_req = cfg_req;
+    hold_ack = cfg_ack;
+  end
+
+  // Forget the code at a core reset, and at a register port reset while stopped, which may repeat a write
+  always @(negedge core_rst_n) begin
+    hold_running = 1'b0;
+    for (int r = 0; r < 8; r++) hold_known[r] = 1'b0;
+  end
+
+  always @(negedge reg_rst_n) begin
+    if (!hold_running) begin
+      for (int r = 0; r < 8; r++) hold_known[r] = 1'b0;
+    end
   end
 
   // Stimulus player
@@ -1187,6 +1275,201 @@ module cir_tb;
     // Restore the reset values
     reg_write(ADDR_SYMBOLS, 32'h7);
     for (int n = 1; n < 11; n++) reg_write(addr[n], 32'h0);
+  endtask
+
+  // Held access
+  // An illegal master changes cfg_we, cfg_addr and cfg_wdata in every reg_clk cycle after it raises
+  // cfg_req. The block must perform the access that it took at the start of the transfer.
+  typedef struct packed {
+    logic        write;
+    logic [7:0]  addr;
+    logic [31:0] data;
+  } access_t;
+
+  // Pick an access that leaves a trace different from the one under test: a write to a code or
+  // configuration register, a START, other data for the same register, or a read of another address
+  function automatic access_t other_access(access_t taken);
+    access_t other;
+    other.write = 1'b1;
+    other.data = rand32() | 32'h1;
+    case (rand_range(0, 5))
+      0: other.addr = ADDR_CODE0 + 8'(rand_range(0, 7));
+      1: begin
+        other.addr = ADDR_SYMBOLS;
+        other.data = 32'(rand_range(8, 1023));
+      end
+      2: other.addr = ADDR_LOOP;
+      3: begin
+        other.addr = ADDR_CTRL;
+        other.data = 32'h1;
+      end
+      4: begin
+        other.write = taken.write;
+        other.addr = taken.write ? taken.addr : taken.addr + 8'd1;
+        other.data = ~taken.data;
+      end
+      default: begin
+        other.write = 1'b0;
+        other.addr = 8'(rand_range(0, 255));
+      end
+    endcase
+    if (other.write && other.addr == taken.addr && other.data == taken.data) other.data = ~taken.data;
+    if (!other.write && other.addr == taken.addr) other.addr = taken.addr + 8'd1;
+    return other;
+  endfunction
+
+  task automatic drive_access(access_t access);
+    cfg_we = access.write;
+    cfg_addr = access.addr;
+    cfg_wdata = access.data;
+  endtask
+
+  function automatic access_t code_write_access(int row, logic [31:0] data);
+    access_t access;
+    access.write = 1'b1;
+    access.addr = ADDR_CODE0 + 8'(row);
+    access.data = data;
+    return access;
+  endfunction
+
+  // Raise cfg_req with the access, change it in every cycle until cfg_ack and for some cycles after
+  task automatic changing_transfer(access_t taken, int after_ack, output logic [31:0] rdata, output int changes);
+    int waited;
+    drive_access(taken);
+    cfg_req = 1'b1;
+    changes = 0;
+    waited = 0;
+    forever begin
+      @(negedge reg_clk);
+      if (cfg_ack) break;
+      drive_access(other_access(taken));
+      changes++;
+      waited++;
+      if (waited > 4000) fail($sformatf("held access: no cfg_ack for the access to 0x%02x", taken.addr));
+    end
+    rdata = cfg_rdata;
+    repeat (after_ack) begin
+      drive_access(other_access(taken));
+      changes++;
+      @(negedge reg_clk);
+      if (!cfg_ack) fail("held access: cfg_ack fell while cfg_req stayed high");
+    end
+    cfg_req = 1'b0;
+    waited = 0;
+    while (cfg_ack) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > 4000) fail("held access: cfg_ack stays high after the transfer");
+    end
+    reg_access_count++;
+  endtask
+
+  // Compare the configuration registers with the values that only the taken accesses explain
+  task automatic expect_configuration(logic [31:0] code [0:7], string what);
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, {"STATUS after ", what});
+    reg_expect(ADDR_SYMBOLS, 32'hFFFF_FFFF, 32'h7, {"SYMBOLS after ", what});
+    reg_expect(ADDR_LOOP, 32'hFFFF_FFFF, 32'h0, {"LOOP after ", what});
+    reg_expect(ADDR_TRACK, 32'hFFFF_FFFF, 32'h0, {"TRACK after ", what});
+    for (int row = 0; row < 8; row++) reg_expect(ADDR_CODE0 + 8'(row), 32'hFFFF_FFFF, code[row], {"CODE after ", what});
+  endtask
+
+  task automatic held_access_tests();
+    logic [31:0] code [0:7];
+    logic [31:0] rdata;
+    access_t     taken;
+    access_t     later;
+    real         length;
+    int          changes;
+
+    // Wait for a core reset: a write taken at the start of the transfer, changed in every cycle of the reset
+    reg_lock();
+    @(negedge core_clk);
+    assert_core_reset();
+    length = CORE_RESET_MIN_NS + rand_real(0.0, 150.0);
+    fork
+      begin
+        #(length);
+        core_rst_n = 1'b1;
+      end
+    join_none
+    for (int row = 0; row < 8; row++) code[row] = 32'h0;
+    taken = code_write_access(0, rand32() | 32'h1);
+    @(negedge reg_clk);
+    changing_transfer(taken, 3, rdata, changes);
+    reg_unlock();
+    code[0] = taken.data;
+    expect_configuration(code, "a write held through a core reset");
+    note($sformatf("held access: write of CODE0 taken in a %0.1f ns core reset, changed %0d times, is the only one performed",
+                   length, changes));
+
+    // Wait for a core reset: a read of ID, changed to other reads and writes
+    reg_lock();
+    @(negedge core_clk);
+    assert_core_reset();
+    length = CORE_RESET_MIN_NS + rand_real(0.0, 150.0);
+    fork
+      begin
+        #(length);
+        core_rst_n = 1'b1;
+      end
+    join_none
+    code[0] = 32'h0;
+    taken.write = 1'b0;
+    taken.addr = ADDR_ID;
+    taken.data = 32'h0;
+    @(negedge reg_clk);
+    changing_transfer(taken, 3, rdata, changes);
+    reg_unlock();
+    if (rdata !== ID_VALUE) fail($sformatf("held access: a read of ID changed during a core reset returns 0x%08x", rdata));
+    expect_configuration(code, "a read held through a core reset");
+    note($sformatf("held access: read of ID taken in a %0.1f ns core reset, changed %0d times, returns ID and writes nothing",
+                   length, changes));
+
+    // Change a write and a read in a transfer with no reset
+    taken = code_write_access(2, rand32() | 32'h1);
+    reg_lock();
+    changing_transfer(taken, 4, rdata, changes);
+    code[2] = taken.data;
+    taken.write = 1'b0;
+    changing_transfer(taken, 4, rdata, changes);
+    reg_unlock();
+    if (rdata !== code[2]) fail($sformatf("held access: a changed read of CODE2 returns 0x%08x, expected 0x%08x", rdata, code[2]));
+    expect_configuration(code, "changed accesses without a reset");
+    note("held access: a write and a read changed in every cycle up to and after cfg_ack perform the access taken at the start");
+
+    // Keep cfg_req high after cfg_ack with another access, then reset the register port:
+    // the reset ends the transfer and the access still requested starts a new one
+    taken = code_write_access(3, rand32() | 32'h1);
+    later = code_write_access(4, rand32() | 32'h1);
+    reg_lock();
+    drive_access(taken);
+    cfg_req = 1'b1;
+    while (!cfg_ack) @(negedge reg_clk);
+    drive_access(later);
+    repeat (4) begin
+      @(negedge reg_clk);
+      if (!cfg_ack) fail("held access: cfg_ack fell while cfg_req stayed high");
+    end
+    assert_reg_reset();
+    length = REG_RESET_MIN_NS + rand_real(0.0, 100.0);
+    #(length);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    changes = 0;
+    while (!cfg_ack) begin
+      @(negedge reg_clk);
+      changes++;
+      if (changes > 4000) fail("held access: no cfg_ack after the register port reset");
+    end
+    cfg_req = 1'b0;
+    while (cfg_ack) @(negedge reg_clk);
+    reg_unlock();
+    code[3] = taken.data;
+    code[4] = later.data;
+    expect_configuration(code, "a request held across a register port reset");
+    note($sformatf("held access: a request held high across a %0.1f ns register port reset is performed again with the access present after it",
+                   length));
+    check_fifo("FIFO after the held access tests");
   endtask
 
   // Reset synchronizer bypass in scan_mode
@@ -1709,6 +1992,11 @@ module cir_tb;
     reg_expect(ADDR_LOOP_FREQ, 32'hFFFF, meta_mem[7], "LOOP_FREQ");
     reg_expect(ADDR_STATUS, STATUS_COMPARED, meta_mem[8], "STATUS");
     check_fifo("FIFO at the end of the run");
+    if (hold_running) begin
+      for (int row = 0; row < 8; row++) reg_read(ADDR_CODE0 + 8'(row), rdata);
+    end
+    if (hold_checks == 0) fail("code hold: no code register was read while the block ran");
+    note($sformatf("code hold: %0d reads of the code registers while running returned the code held at the START", hold_checks));
     reg_read(ADDR_FIFO, rdata);
     note($sformatf("final registers match: PEAK_LAG %0d, PEAK_MAG %0d, LOOP_PHASE 0x%04x, LOOP_FREQ 0x%04x, STATUS bits 0x%03x; FIFO 0x%04x",
                    meta_mem[4], meta_mem[5], meta_mem[6], meta_mem[7], meta_mem[8] & STATUS_COMPARED, rdata[15:0]));
@@ -1771,6 +2059,7 @@ module cir_tb;
     reg_phase_ns = rand_real(0.0, REG_PERIOD_NS);
     $display("cir_tb: test %s, seed %0d, core_clk %0.4f ns, phases %0.3f / %0.3f / %0.3f ns",
              test_name, seed, core_period_ns, core_phase_ns, adc_phase_ns, reg_phase_ns);
+    if ($test$plusargs("verilator+rand+reset+2")) note("random start: every register and memory holds a random value until reset acts");
     for (int i = 0; i < MAX_IMAGES; i++) image_checked[i] = 0;
     for (int i = 0; i < MAX_SEGMENTS; i++) seg_images[i] = 0;
     load_case();
@@ -1789,6 +2078,7 @@ module cir_tb;
       watchdog();
     join_none
     power_up();
+    if (rd_img_sel !== 1'b0) fail("rd_img_sel high after the power-up reset");
     setup_done = 1'b1;
 
     fork
@@ -1796,10 +2086,13 @@ module cir_tb;
       handle_images();
       read_held_images();
     join_none
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after the power-up reset");
     check_fifo("FIFO after power-up");
+    note("power-up: no rd_rsp_valid, rd_img_done or cfg_ack before a request, rd_img_sel and STATUS 0");
     if (is_test("regs")) begin
       scan_mode_resets();
       register_tests_from_reset();
+      held_access_tests();
     end
     apply_segment_regs(0);
     config_ready = 1'b1;
