@@ -247,26 +247,134 @@ shift you drive all three clocks at 20 MHz from one tester clock. Keep
 Hand-off views
 --------------
 
-The Makefile builds every view from the block's own checkout and the
-installed tools.
+The block is handed to the chip as the views below, which ``make handoff``
+writes into ``build/cir/handoff`` from the final database.
+``make handoff-check`` reads them back. Both rebuild the final database first
+if any of its inputs has changed.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - Layout of the block
-   * - LEF
-     - Abstract with pins, blockages and supply pins
-   * - Liberty
-     - Timing model at the slow (aged), typical and fast corners
-   * - Netlist
-     - Verilog netlist with the scan chains stitched
-   * - SPEF
-     - Extracted parasitics
-   * - SDC
-     - Constraints of modes ``func`` and ``shift``
+   * - ``cir.gds``
+     - Layout as streamed for sign-off, with metal fill
+   * - ``cir.lef``
+     - Abstract with pins, supply pins and obstructions
+   * - ``cir_aged15y_slow_1p08V_125C.lib``
+     - Timing model on the aged slow views
+   * - ``cir_slow_1p08V_125C.lib``
+     - Timing model on the kit's slow views
+   * - ``cir_typ_1p20V_25C.lib``
+     - Timing model on the kit's typical views
+   * - ``cir_fast_1p32V_m40C.lib``
+     - Timing model on the kit's fast views (the SRAM's at -55 C)
+   * - ``cir.v``
+     - Netlist with the scan chains stitched, without fill cells
+   * - ``cir.spef``
+     - Parasitics extracted from the final layout
+   * - ``cir_func.sdc``, ``cir_shift.sdc``
+     - Constraints of modes ``func`` and ``shift`` as plain commands
+   * - ``reports/``
+     - Trunk, transition and clock reports of the same layout
+   * - ``derive_views.py``
+     - Script that derives the aged views from your kit
+   * - ``readback.txt``
+     - Results of ``make handoff-check``
 
-The trunk report, the transition report and the script that derives the
-aged slow-corner views from the installed kit come with the views.
+The reports are those of ``make trunk-report``, ``make transition-report``
+and ``make clock-report`` on the final database. A report that misses its
+target is copied as written, and its ``FAIL`` lines say what it missed.
+
+Abstract
+~~~~~~~~
+
+The signal pins lie on the outline, on Metal2 along the north edge and on
+Metal3 along the west and east edges. ``VDD`` and ``VSS`` are the block's
+TopMetal1 straps. Obstructions cover Metal1 to Metal5 and TopMetal1 over the
+whole outline except a cut-out around each pin. The cut-out is as wide as the
+spacing that the layer asks of a wide shape beside a wire along it (0.24 um on
+Metal2 and Metal3, 1.64 um on TopMetal1), so a wire that covers the pin from
+outside meets no obstruction. TopMetal2 carries no shape, so you can run your
+TopMetal2 straps across the block and drop them onto the TopMetal1 pins.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by OpenROAD's ``write_timing_model`` in a session that
+loads only the views of its corner, because with several corners loaded the
+tool gives the fast model the slow delays. The session reads the final database with
+``cir.spef`` and the ``func`` constraints of ``cir_func.sdc`` without driving
+cells and port delays. A driving cell on the clock port would add its delay to
+every arc, and the tool sets its own port delays.
+
+A model holds the insertion delay of each clock as clock tree path arcs, so
+its clock-to-output and setup arcs count from the block's clock pin only when
+you propagate the clock. The models hold no on-chip variation derate and no
+clock uncertainty, because ``write_timing_model`` leaves out those of the
+constraints. Apply your derates and uncertainty to the block at the chip level.
+``readback.txt`` lists, for each readout port, what the block's own derates
+and uncertainty add at each corner. ``VDD`` and ``VSS`` appear in the models as
+inputs without timing, as the tool writes them.
+
+The platform's extraction rules hold one corner, so ``cir.spef`` is the only
+SPEF and every model is made with it.
+
+Constraints
+~~~~~~~~~~~
+
+``cir_func.sdc`` and ``cir_shift.sdc`` are the block's constraints of each mode
+as read on the final layout with its parasitics at the aged slow corner, and
+written out by ``write_sdc``. Every value is a number, and no procedure is
+needed to read them. The port delays keep their reference pin, the register
+clock pin nearest the mean clock arrival, so they count from the mean arrival
+as at sign-off. The maximum delay of the readout outputs is 4.74 ns plus the
+mean ``core_clk`` insertion at the aged slow corner, so the outputs take no
+credit for the insertion at that corner. At another corner the insertion
+differs, and the block's own constraints compute it again.
+
+Aged views
+~~~~~~~~~~
+
+The slow corner of the grade uses views derived from the kit, which stays
+unedited. Run ``derive_views.py`` over your own kit install from the folder
+where you want the views:
+
+.. code-block:: sh
+
+   PDK_ROOT=/path/to/your/pdk python3 derive_views.py
+
+The script reads the slow-corner Liberty of the standard cells and of
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` under ``$PDK_ROOT/ihp-sg13g2/libs.ref``.
+It scales every delay and transition table by 1.06 for 15-year aging, keeps
+the setup, hold, recovery, removal and pulse width tables, and writes the two
+views with ``aged15y`` in their names to ``build/views``. It stops with an
+error on a delay form that it does not scale, so a kit with another Liberty
+form cannot pass unscaled. Use the aged views in place of the kit's slow views.
+The further 3 % on clock-network cells is not in the views but in the
+constraints, as a derate.
+
+Readback
+~~~~~~~~
+
+``make handoff-check`` reads each view as you would and writes
+``readback.txt``:
+
+- OpenROAD reads the abstract, whose pins must match the netlist's ports and
+  lie on the outline on Metal1 to Metal5, with the supply pins on TopMetal1,
+  obstructions on Metal1 to Metal5 and TopMetal1 that cover no pin, and no
+  shape on TopMetal2.
+- ``cir.v`` links against the kit's LEF and the aged views, and each plain SDC
+  reads on it without a warning.
+- At each corner the model is placed in a one-instance netlist with the
+  abstract, and the readout ports are timed from the ``core_clk`` pin with the
+  clock propagated: clock to output at ``rd_rsp_data``, ``rd_rsp_valid`` and
+  ``rd_req_ready``, and setup at ``rd_req_valid``, ``rd_req_addr`` and
+  ``rd_rsp_ready``. The same figures are taken on the final database with
+  ``cir.spef``, once without the derates and uncertainty and once with them.
+  The check fails where the model and the flat figure without them differ by
+  more than 10 ps, or where a driver with a load has no parasitics.
+- ``cir.gds`` and ``cir.v`` must be the final database's own.
+
+``make handoff-check-fault`` feeds the readback damaged views, and each one
+must fail.
