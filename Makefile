@@ -62,20 +62,25 @@ export CTS_BUFFERS ?= sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE ?= 8
 export CTS_CLUSTER_DIAMETER ?= 100
 export CTS_BUFFER_DISTANCE ?= 250
+export CTS_DELAY_BUFFER_DERATE ?= 1.0
 export HOLD_MARGIN_NS ?= 0.03
+export SRAM_CLOCK_ADVANCE_NS ?= 1.0
+export SRAM_HOLD_AT_PINS ?= 0
+export READOUT_CLOCK_INSERTION_NS ?= 1.3
 export TRUNK_MIN_WIDTH ?= 0.20
 export TRUNK_MIN_SPACING ?= 0.21
 export ROUTING_ADJUSTMENTS ?= Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1
-export GRT_REPAIR ?= 0
+export GRT_REPAIR ?= 1
 export ANTENNA_DIODE ?= sg13g2_antennanp
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-export FINISH_FROM ?= 5_2_route
+export FINISH_FROM ?= 6_1_eco
 export DENSITY_FILL ?= 1
 # Metal fill leaves TopMetal2 to the chip (mk/gds.mk derives these rules from the platform's)
 export METAL_FILL_RULES ?= $(BUILD)/fill_rules.json
 export RCX_RULES ?= $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 BACKEND_SETTINGS := UNAGED_LIBS MIN_CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
-                    CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE HOLD_MARGIN_NS TRUNK_MIN_WIDTH \
+                    CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_DELAY_BUFFER_DERATE HOLD_MARGIN_NS SRAM_CLOCK_ADVANCE_NS SRAM_HOLD_AT_PINS \
+                    READOUT_CLOCK_INSERTION_NS TRUNK_MIN_WIDTH \
                     TRUNK_MIN_SPACING ROUTING_ADJUSTMENTS GRT_REPAIR ANTENNA_DIODE FILL_CELLS \
                     FINISH_FROM DENSITY_FILL METAL_FILL_RULES RCX_RULES
 
@@ -185,10 +190,15 @@ $(BUILD)/3_1_global.odb: $(call hash,$(BUILD)/2_lanes.odb $(FUNC_SDC) flow/commo
 .PHONY: global-place
 global-place: $(BUILD)/3_1_global.odb
 
+# Registers at the SRAM read data pins and the readout edge
+$(BUILD)/3_1_anchor.odb: $(call hash,$(BUILD)/3_1_global.odb flow/anchors.py) $(HASH)/settings.sha
+	$(call timed,anchors,$(OPENROAD_PY) flow/anchors.py 2>&1 | $(QUIET) | tee $(LOGS)/3_1_anchors.log)
+	test -s $@
+
 # Scan chains stitched by placement
-$(BUILD)/3_2_stitch.odb: $(call hash,$(BUILD)/3_1_global.odb flow/scan_stitch.py rtl/cir_sync.sv rtl/cir_reset_sync.sv) \
+$(BUILD)/3_2_stitch.odb: $(call hash,$(BUILD)/3_1_anchor.odb flow/scan_stitch.py rtl/cir_sync.sv rtl/cir_reset_sync.sv) \
                          $(HASH)/settings.sha
-	$(call timed,stitch,$(OPENROAD_PY) flow/scan_stitch.py $(BUILD)/3_1_global.odb $@ 2>&1 | $(QUIET) | tee $(LOGS)/3_2_stitch.log)
+	$(call timed,stitch,$(OPENROAD_PY) flow/scan_stitch.py $(BUILD)/3_1_anchor.odb $@ 2>&1 | $(QUIET) | tee $(LOGS)/3_2_stitch.log)
 	test -s $@
 
 .PHONY: stitch
@@ -256,19 +266,23 @@ $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 finish: $(BUILD)/final.odb
 
 # Floorplan and scan targets
+# PLACED_DB is the legalized placement by default; CI gives the stitched global placement.
+PLACED_DB ?= $(BUILD)/3_place.odb
+FLOORPLAN_FLAGS := $(if $(filter %3_place.odb,$(PLACED_DB)),,--global-placement)
+
 .PHONY: check-floorplan check-floorplan-fault
-check-floorplan: $(BUILD)/3_place.odb $(BUILD)/2_scan.odb
-	$(OPENROAD_PY) scripts/check_floorplan.py $(BUILD)/3_place.odb --floorplan $(BUILD)/2_scan.odb \
+check-floorplan: $(PLACED_DB) $(BUILD)/2_scan.odb
+	$(OPENROAD_PY) scripts/check_floorplan.py $(PLACED_DB) --floorplan $(BUILD)/2_scan.odb $(FLOORPLAN_FLAGS) \
 	  2>&1 | $(QUIET) | tee $(LOGS)/check_floorplan.log
 
 # Damage a copy twice, one macro turned and one port moved: the check must fail on each
-check-floorplan-fault: $(BUILD)/3_place.odb $(BUILD)/2_scan.odb
+check-floorplan-fault: $(PLACED_DB) $(BUILD)/2_scan.odb
 	@mkdir -p $(BUILD)/fault
 	for damage in macro port; do \
-	  $(OPENROAD_PY) flow/damage.py $(BUILD)/3_place.odb $(BUILD)/fault/3_place_$$damage.odb $$damage \
+	  $(OPENROAD_PY) flow/damage.py $(PLACED_DB) $(BUILD)/fault/placed_$$damage.odb $$damage \
 	    2>&1 | $(QUIET) | tee $(LOGS)/fault_$$damage.log; \
-	  if $(OPENROAD_PY) scripts/check_floorplan.py $(BUILD)/fault/3_place_$$damage.odb \
-	       --floorplan $(BUILD)/2_scan.odb 2>&1 | $(QUIET) | tee -a $(LOGS)/fault_$$damage.log; then \
+	  if $(OPENROAD_PY) scripts/check_floorplan.py $(BUILD)/fault/placed_$$damage.odb \
+	       --floorplan $(BUILD)/2_scan.odb $(FLOORPLAN_FLAGS) 2>&1 | $(QUIET) | tee -a $(LOGS)/fault_$$damage.log; then \
 	    echo "FAIL: check_floorplan.py passed the layout with a damaged $$damage"; exit 1; \
 	  fi; \
 	  echo "PASS: check_floorplan.py rejected the layout with a damaged $$damage"; \
@@ -294,20 +308,28 @@ doc/images/placed.png: $(call hash,$(BUILD)/3_place.def flow/picture.py)
 $(BUILD)/3_place.def: $(BUILD)/3_place.odb
 
 # Continuous integration: synthesis through global placement with the failure checks
-.PHONY: ci-flow ci
+.PHONY: ci-flow ci ci-function ci-layout
 ci-flow: $(BUILD)/3_1_global.odb check-flow-fault
 
-# The project's test command: sign-off's function checks, the model's tests, the flow
-# through placement with its checks, the scan chains, and sign-off's early checks on the
-# placed design
+# The project's test command: sign-off's function checks and the model's tests, beside the
+# flow through global placement and scan stitching with its checks, the floorplan and scan
+# checks on that database, and sign-off's early checks on it
 CI_OUT := build/ci
+CI_DB := $(BUILD)/3_2_stitch.odb
+
+ci-function: $(BUILD)/views.done
+	signoff run signoff/cir.toml --only lock,design,bench,mutants,coverage -j 6 --out $(CI_OUT)/function
+	python3 -m pytest -q tests/test_model.py
+	$(MAKE) code-hold-fault
+
+ci-layout:
+	$(MAKE) ci-flow $(CI_DB)
+	$(MAKE) check-floorplan check-floorplan-fault PLACED_DB=$(CI_DB)
+	$(MAKE) scan-report scan-report-fault DB=$(CI_DB)
+	signoff run signoff/cir.toml --early $(CI_DB) -j 4 --out $(CI_OUT)/early
 
 ci: $(BUILD)/views.done
-	signoff run signoff/cir.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/function
-	python3 -m pytest -q tests/test_model.py
-	$(MAKE) ci-flow check-floorplan check-floorplan-fault
-	$(MAKE) scan-report scan-report-fault DB=$(BUILD)/3_place.odb
-	signoff run signoff/cir.toml --early $(BUILD)/3_place.odb -j 8 --out $(CI_OUT)/early
+	$(MAKE) -j 2 --output-sync=line ci-function ci-layout
 
 # Full sign-off: rebuild every stage, run the command, then the project's own scripts
 # The scripts run on with -k after a failure, so that every miss is reported in one pass.
@@ -315,7 +337,8 @@ SIGNOFF_OUT := build/signoff/cir
 SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault scan-report scan-report-fault \
                    scan-shift scan-shift-fault trunk-report trunk-report-fault \
                    transition-report transition-report-fault clock-report clock-report-fault \
-                   fourstate fourstate-fault loop-cycles loop-cycles-fault check-gds-fault
+                   fourstate fourstate-fault loop-cycles loop-cycles-fault check-gds-fault \
+                   code-hold-fault handoff handoff-check handoff-check-fault
 
 .PHONY: signoff signoff-scripts
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds

@@ -121,6 +121,18 @@ set_max_delay -ignore_clock_latency -from $held_read_data -to [get_clocks reg_cl
 # Skip hold from the held read data, which is stable whenever the register port samples it.
 set_false_path -hold -from $held_read_data -to [get_clocks reg_clk]
 
+# Code register to the first sum-tree stage
+# The code is written only while the block is stopped (writes while running are refused),
+# and the block starts running only after a later register port access has passed the
+# request synchronizer, many core cycles after the last code write. A lane therefore never
+# uses a first-stage count taken within two cycles of a code change, so these paths get
+# two cycles. The testbench asserts that the code never changes while the block runs.
+set code_registers [get_cells {u_regs.u_code_west.code_* u_regs.u_code_east.code_*}]
+set first_sum_stage [get_cells {g_lane*.u_lane.u_sum_tree.group_*}]
+set_multicycle_path -setup 2 -from $code_registers -to $first_sum_stage
+# Keep the hold check of those paths at the launch edge, as for a single-cycle path.
+set_multicycle_path -hold 1 -from $code_registers -to $first_sum_stage
+
 # Scan chain hops between clocks
 # Two chains start in adc_clk and reg_clk and continue in core_clk through a lockup latch,
 # and their first flops take scan_in, which is timed on core_clk. These hops carry data only

@@ -424,6 +424,16 @@ first synthesis gave 54,188 cells at 5 and 52,345 at 4, about 1,800 cells a
 step, so 4 comes nearest the 32,000 cells of the specification and is the
 built value. Throughput does not depend on it.
 
+The corrected planned size is 44,200 cells. At RTL freeze (commit 6f35f1e,
+``PHASOR_BITS`` = 4) synthesis gives 44,167 cells, 43,453 of them without
+buffers, and 1,530,432 um2 with the SRAMs. The specification's estimate of
+about 32,000 cells undercounts the sum trees. Each lane counts 127 taps for I
+and for Q, and with no adder cell in the kit every full adder of those
+counts takes four to five gates, so the eight lanes' sum trees alone hold
+about 15,000 cells where the estimate allowed 7,600. The rotators, the
+peak trackers and the input FIFO add most of the rest. The design is neither
+padded nor cut to meet the estimate, and no limit binds on it.
+
 Floorplan
 ---------
 

@@ -24,6 +24,7 @@ clock_tree_synthesis \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
   -apply_ndr none \
   -dont_use_dummy_load \
+  -delay_buffer_derate $::env(CTS_DELAY_BUFFER_DERATE) \
   -repair_clock_nets
 
 # Legalize the tree buffers
@@ -43,6 +44,378 @@ puts "after the tree"
 report_worst_slack -max
 report_worst_slack -min
 
+# Clock the SRAMs early
+# The tree builder matches the SRAMs' latency to the registers' by delay buffers, on the
+# SRAM branches and ahead of the register tree. The plan clocks the SRAMs
+# SRAM_CLOCK_ADVANCE_NS before the mean register at the aged slow corner instead, so that
+# the SRAM inputs need less hold delay and the read path gains the same time. The delay
+# buffers ahead of the register tree go, and each SRAM clock pin moves up its branch, past
+# buffers whose whole fanout is SRAM clock pins, until it arrives that much early.
+set advance $::env(SRAM_CLOCK_ADVANCE_NS)
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin_name {A_CLK B_CLK} {
+    lappend sram_clock_pins [$inst findITerm $pin_name]
+  }
+}
+
+# A net feeds only SRAMs when each load is an SRAM pin or a buffer whose net does
+proc feeds_only_srams {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    if {![feeds_only_srams [[$inst findITerm X] getNet]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A net feeds no SRAM when no load is an SRAM pin and no buffer or gate behind it feeds one
+proc feeds_no_sram {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return 0
+    }
+    if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && ![feeds_no_sram [$out getNet]]} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# Take out a buffer, its loads joining its input net
+proc bypass_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+# Mean aged slow clock arrival at the core_clk registers
+proc mean_register_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0 || [get_full_name [lindex $clocks 0]] ne "core_clk"} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+if {$advance > 0} {
+  # Remove the delay buffers ahead of the register tree
+  set register_delays 0
+  foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]] && [feeds_no_sram [[$inst findITerm X] getNet]]} {
+      bypass_buffer $inst
+      incr register_delays
+    }
+  }
+  estimate_parasitics -placement
+  set register_mean [mean_register_arrival]
+  set target [expr {$register_mean - $advance}]
+  puts "delay buffers ahead of the register tree removed: $register_delays,\
+    mean register arrival [format %.3f $register_mean] ns, SRAM clock target [format %.3f $target] ns"
+
+  # Move each SRAM clock pin up its branch
+  set candidates [dict create]
+  foreach iterm $sram_clock_pins {
+    set net [$iterm getNet]
+    set destination $net
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set buffer [$driver getInst]
+      if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || ![feeds_only_srams $net]} {
+        break
+      }
+      set input_arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+      if {$input_arrival < $target - 0.05} {
+        break
+      }
+      dict set candidates [$buffer getName] 1
+      set destination [[$buffer findITerm A] getNet]
+      set net $destination
+    }
+    if {$destination ne [$iterm getNet]} {
+      $iterm disconnect
+      $iterm connect $destination
+    }
+  }
+
+  # Remove the bypassed buffers left without a load
+  set removed 1
+  set removed_count 0
+  while {$removed} {
+    set removed 0
+    foreach name [dict keys $candidates] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed_count
+      set removed 1
+    }
+  }
+  puts "SRAM clock pins moved up their branches, $removed_count buffers removed"
+  estimate_parasitics -placement
+  set branch_file [open $::env(REPORTS)/sram_branch.txt w]
+  foreach iterm $sram_clock_pins {
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    puts $branch_file "$pin_name [format %.3f $arrival] [format %.3f [expr {$register_mean - $arrival}]]"
+  }
+  close $branch_file
+  exec cat $::env(REPORTS)/sram_branch.txt >@ stdout
+}
+
+# Clock the readout port registers from an early branch
+# The readout outputs count the clock's insertion against their budget, while the inputs
+# get the mean insertion as credit, so the port registers take a branch of their own whose
+# insertion is READOUT_CLOCK_INSERTION_NS at the aged slow corner. The branch is a root
+# buffer beside the registers, driven from the core_clk tree net that arrives early enough,
+# and leaf buffers of at most eight registers each. Registers behind a clock gate stay put.
+set readout_target $::env(READOUT_CLOCK_INSERTION_NS)
+if {$readout_target > 0} {
+  # Find the registers behind the rd_ ports, through buffers and at most two gates
+  set port_registers {}
+  set seen [dict create]
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    if {[string match rd_* [$bterm getName]]} {
+      lappend queue [list [$bterm getNet] [$bterm getIoType] 0]
+    }
+  }
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net direction gates
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$direction eq "INPUT" && ![$iterm isInputSignal]} {
+        continue
+      }
+      if {$direction eq "OUTPUT" && ![$iterm isOutputSignal]} {
+        continue
+      }
+      if {[dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set master [[$inst getMaster] getName]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lappend port_registers $inst
+        continue
+      }
+      set next_gates [expr {[string match sg13g2_buf_* $master] ? $gates : $gates + 1}]
+      if {$next_gates > 2 || ($direction eq "OUTPUT" && $next_gates > 0)} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] ne "SIGNAL"} {
+          continue
+        }
+        if {($direction eq "INPUT" && [$other isOutputSignal]) || ($direction eq "OUTPUT" && [$other isInputSignal])} {
+          lappend queue [list [$other getNet] $direction $next_gates]
+        }
+      }
+    }
+  }
+
+  # Collect the ungated core_clk tree and its arrivals
+  set tree_drivers {}
+  set queue [list [[$block findBTerm core_clk] getNet]]
+  set ungated [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    dict set ungated [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend tree_drivers $inst
+      lappend queue [[$inst findITerm X] getNet]
+    }
+  }
+  set branch_registers {}
+  foreach inst $port_registers {
+    if {[dict exists $ungated [[[$inst findITerm CLK] getNet] getName]]} {
+      lappend branch_registers $inst
+    } else {
+      puts "readout register [$inst getName] is behind a clock gate and keeps its tree"
+    }
+  }
+  puts "readout port registers on the early branch: [llength $branch_registers] of [llength $port_registers]"
+
+  # Order the registers along the edge and cluster them by eight
+  set sum_x 0
+  set sum_y 0
+  set placed {}
+  foreach inst $branch_registers {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend placed [list $inst $y]
+  }
+  set count [llength $branch_registers]
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
+  set placed [lsort -integer -index 1 $placed]
+
+  # Pick the source tree buffer
+  # The branch arrives at the source's output arrival, plus a repeater every
+  # CTS_BUFFER_DISTANCE on the way and the root and leaf buffers. The source whose
+  # estimate is nearest the target is taken.
+  set spacing [expr {int($::env(CTS_BUFFER_DISTANCE) * 1000)}]
+  set root_x [expr {$centre_x - 60000}]
+  set root_y $centre_y
+  set best ""
+  foreach inst $tree_drivers {
+    set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+    set estimate [expr {$arrival + 0.16 * ($distance / $spacing) + 0.4}]
+    set error [expr {abs($estimate - $readout_target)}]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $inst $arrival $estimate $distance]
+    }
+  }
+  lassign $best error source arrival estimate distance
+  puts "readout branch source [$source getName], arrival [format %.3f $arrival] ns,\
+    [format %.0f [expr {$distance / 1000.0}]] um away, estimate [format %.3f $estimate] ns"
+
+  # Build the branch: repeaters from the source, then the root and the leaves
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+  set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set feed_net [[$source findITerm X] getNet]
+  lassign [$source getLocation] x y
+  set repeaters [expr {$distance / $spacing}]
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    set travel [expr {$step * $spacing}]
+    set horizontal [expr {abs($root_x - $x)}]
+    if {$travel <= $horizontal} {
+      set at_x [expr {$x + ($root_x > $x ? $travel : -$travel)}]
+      set at_y $y
+    } else {
+      set at_x $root_x
+      set at_y [expr {$y + ($root_y > $y ? 1 : -1) * ($travel - $horizontal)}]
+    }
+    set repeater [odb::dbInst_create $block $buffer_master readout_clkbuf_feed_$step]
+    set repeater_net [odb::dbNet_create $block readout_clk_feed_$step]
+    $repeater_net setSigType CLOCK
+    [$repeater findITerm A] connect $feed_net
+    [$repeater findITerm X] connect $repeater_net
+    $repeater setLocation $at_x $at_y
+    $repeater setPlacementStatus PLACED
+    set feed_net $repeater_net
+  }
+  set root [odb::dbInst_create $block $buffer_master readout_clkbuf_root]
+  set root_net [odb::dbNet_create $block readout_clk_root]
+  $root_net setSigType CLOCK
+  [$root findITerm A] connect $feed_net
+  [$root findITerm X] connect $root_net
+  $root setLocation $root_x $root_y
+  $root setPlacementStatus PLACED
+  set leaf_index 0
+  for {set first 0} {$first < $count} {incr first 8} {
+    set group [lrange $placed $first [expr {$first + 7}]]
+    set leaf [odb::dbInst_create $block $leaf_master readout_clkbuf_$leaf_index]
+    set leaf_net [odb::dbNet_create $block readout_clk_$leaf_index]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $root_net
+    [$leaf findITerm X] connect $leaf_net
+    set group_x 0
+    set group_y 0
+    foreach item $group {
+      set inst [lindex $item 0]
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $leaf_net
+      lassign [$inst getLocation] x y
+      set group_x [expr {$group_x + $x}]
+      set group_y [expr {$group_y + $y}]
+    }
+    $leaf setLocation [expr {$group_x / [llength $group] - 20000}] [expr {$group_y / [llength $group]}]
+    $leaf setPlacementStatus PLACED
+    incr leaf_index
+  }
+  detailed_placement
+
+  # Add delay at the root until the latest register is within one buffer of the target
+  set delay_index 0
+  while {1} {
+    estimate_parasitics -placement
+    set latest 0
+    foreach inst $branch_registers {
+      set latest [expr {max($latest, [get_property [get_pins [$inst getName]/CLK] arrival_max_rise])}]
+    }
+    if {$readout_target - $latest < 0.12 || $delay_index >= 8} {
+      break
+    }
+    set delay [odb::dbInst_create $block $buffer_master readout_clkbuf_delay_$delay_index]
+    set delay_net [odb::dbNet_create $block readout_clk_delay_$delay_index]
+    $delay_net setSigType CLOCK
+    set root_input [$root findITerm A]
+    [$delay findITerm A] connect [$root_input getNet]
+    $root_input disconnect
+    $root_input connect $delay_net
+    [$delay findITerm X] connect $delay_net
+    $delay setLocation [expr {$root_x - 20000}] $root_y
+    $delay setPlacementStatus PLACED
+    detailed_placement
+    incr delay_index
+  }
+  puts "readout branch: $leaf_index leaf buffers, $delay_index delay buffers, latest register clock [format %.3f $latest] ns"
+  set branch_file [open $::env(REPORTS)/readout_branch.txt w]
+  foreach inst $branch_registers {
+    puts $branch_file [$inst getName]
+  }
+  close $branch_file
+}
+
 # Repair slews, then setup on the aged slow view
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp
@@ -53,6 +426,53 @@ detailed_placement
 # SRAM pins.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 20
+detailed_placement
+
+# Move the hold cells at the SRAM pins onto their pins
+# A delay cell drives weakly, so the one that drives an SRAM pin stands at the pin and
+# the wire ahead of it is buffered by repair_design below.
+if {$::env(SRAM_HOLD_AT_PINS)} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set sram_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set cell [$driver getInst]
+      while {[string match sg13g2_dlygate* [[$cell getMaster] getName]]} {
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        if {[$inst getOrient] eq "R0"} {
+          set y [expr {[$sram_box yMin] - 20000}]
+        } else {
+          set y [expr {[$sram_box yMax] + 16000}]
+        }
+        $cell setLocation $x $y
+        incr moved
+        set upstream [[$cell findITerm A] getNet]
+        set driver [$upstream getFirstOutput]
+        if {$driver eq "NULL" || [llength [$upstream getITerms]] != 2} {
+          break
+        }
+        set cell [$driver getInst]
+      }
+    }
+  }
+  puts "delay cells moved onto SRAM pins: $moved"
+  detailed_placement
+}
+
+# Repair the slews that hold repair left
+estimate_parasitics -placement
+repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp

@@ -84,10 +84,13 @@ puts "eco: $new_cells new cells, $changed_cells resized or moved, [dict size $ch
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_1_congestion.rpt
 
 # Route the changed nets and fill the rows again
-detailed_route \
-  -droute_end_iter 64 \
-  -output_drc $::env(REPORTS)/6_1_eco_drc.rpt \
-  -verbose 1
+# With nothing changed the routed wires stand as they are.
+if {$new_cells + $changed_cells > 0} {
+  detailed_route \
+    -droute_end_iter 64 \
+    -output_drc $::env(REPORTS)/6_1_eco_drc.rpt \
+    -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

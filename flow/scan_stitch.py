@@ -270,17 +270,29 @@ for index in range(chain_count):
     chains.append(order + body)
     print(f"chain {index}: ordered {len(order) + len(body)} flops", flush=True)
 
-# Keep every chain's end off a synchronizer's first stage
+# End every chain on a flop with a reset, off a synchronizer's first stage
+# scan_out shows the last flop in func, so that flop must be cleared by a reset for the
+# output to be known after reset. A flop without a reset has its RESET_B tied high.
+def has_reset(inst):
+    iterm = inst.findITerm("RESET_B")
+    if iterm is None or iterm.getNet() is None:
+        return False
+    for other in iterm.getNet().getITerms():
+        if other.isOutputSignal() and other.getInst().getMaster().getName().startswith("sg13g2_tie"):
+            return False
+    return True
+
+
 for index, order in enumerate(chains):
     position = len(order) - 1
-    while position > 0 and order[position].getName() in first_stages:
+    while position > 0 and (order[position].getName() in first_stages or not has_reset(order[position])):
         position -= 1
     if position == 0:
-        fail(f"chain {index} holds only synchronizer first stages")
+        fail(f"chain {index} holds no flop with a reset outside the synchronizer first stages")
     if position != len(order) - 1:
         moved = order.pop(position)
         order.append(moved)
-        print(f"chain {index}: moved {moved.getName()} to the end, off a synchronizer's first stage", flush=True)
+        print(f"chain {index}: moved {moved.getName()} to the end, a flop with a reset", flush=True)
 
 # Check the plan
 sizes = [len(order) for order in chains]

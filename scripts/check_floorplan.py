@@ -10,6 +10,8 @@ import odb
 parser = argparse.ArgumentParser()
 parser.add_argument("placed", help="placed database (.odb)")
 parser.add_argument("--floorplan", required=True, help="database after scan replacement, before placement")
+parser.add_argument("--global-placement", action="store_true",
+                    help="the database is globally placed, not legalized: cells in a keep-out are listed, not failed")
 arguments = parser.parse_args()
 
 failures = []
@@ -117,8 +119,11 @@ for inst in macros:
     has_halo = inst_halo is not None and min(corners(inst_halo)) >= halo
     row_hits = sum(1 for row in rows if overlap(row, keepout))
     cell_hits = sum(1 for cell in cells if overlap(cell, keepout))
-    report(f"keep-out {inst.getName()}", has_halo and row_hits == 0 and cell_hits == 0,
-           f"halo {'set' if has_halo else 'missing'}, {row_hits} rows and {cell_hits} cells inside {halo_um:g} um")
+    # Global placement leaves cells in the halo, which legalization moves out
+    cells_fail = cell_hits > 0 and not arguments.global_placement
+    note = " (globally placed: legalization moves these cells, not judged)" if cell_hits and not cells_fail else ""
+    report(f"keep-out {inst.getName()}", has_halo and row_hits == 0 and not cells_fail,
+           f"halo {'set' if has_halo else 'missing'}, {row_hits} rows and {cell_hits} cells inside {halo_um:g} um{note}")
 
 # Check macro columns and orientation
 # Lanes 0 to 3 stand in the west column and 4 to 7 in the east, north to south R0, R0, MX, MX.

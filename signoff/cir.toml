@@ -53,6 +53,13 @@ modes = ["func"]
 input_ns = [0.0, 2.9144]
 output_ns = [0.0, 2.9144]
 
+# Readout port registers on their own early branch of core_clk
+[[timing.offset]]
+name = ["u_readout.request_valid*", "u_readout.request_address*", "u_readout.rd_req_ready*",
+        "u_readout.rd_rsp_valid*", "u_readout.rd_rsp_data*", "u_readout.skid_valid*",
+        "u_control.release_seen*", "u_control.image_done_event*", "u_control.image_sel*"]
+reason = "the readout outputs count core_clk insertion against their 2.327 ns budget, so every rd_ port register is clocked from an early branch (flow/cts.tcl, READOUT_CLOCK_INSERTION_NS); the plan's Port budgets section derives its insertion"
+
 # Crossings between adc_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
