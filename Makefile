@@ -342,8 +342,13 @@ SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault scan-report scan-report
 
 .PHONY: signoff signoff-scripts
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds
-	signoff run signoff/cir.toml -j 8 --out $(SIGNOFF_OUT)
-	$(MAKE) -k signoff-scripts
+	status=0; start=$$(date +%s); \
+	signoff run signoff/cir.toml -j 8 --out $(SIGNOFF_OUT) || status=$$?; \
+	echo "signoff $$(( $$(date +%s) - start )) s" >> $(REPORTS)/stage_times.txt; \
+	start=$$(date +%s); \
+	$(MAKE) -k signoff-scripts || status=1; \
+	echo "signoff_scripts $$(( $$(date +%s) - start )) s" >> $(REPORTS)/stage_times.txt; \
+	exit $$status
 
 signoff-scripts:
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) NETLIST=$(BUILD)/final.v

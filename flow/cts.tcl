@@ -49,8 +49,8 @@ report_worst_slack -min
 # SRAM branches and ahead of the register tree. The plan clocks the SRAMs
 # SRAM_CLOCK_ADVANCE_NS before the mean register at the aged slow corner instead, so that
 # the SRAM inputs need less hold delay and the read path gains the same time. The delay
-# buffers ahead of the register tree go, and each SRAM clock pin moves up its branch, past
-# buffers whose whole fanout is SRAM clock pins, until it arrives that much early.
+# buffers ahead of the register tree go, and each SRAM branch is shortened, past buffers
+# whose whole fanout is SRAM clock pins, until its pins arrive that much early.
 set advance $::env(SRAM_CLOCK_ADVANCE_NS)
 set block [ord::get_db_block]
 set sram_clock_pins {}
@@ -149,10 +149,21 @@ if {$advance > 0} {
   puts "delay buffers ahead of the register tree removed: $register_delays,\
     mean register arrival [format %.3f $register_mean] ns, SRAM clock target [format %.3f $target] ns"
 
-  # Move each SRAM clock pin up its branch
+  # Shorten each SRAM branch
+  # The last buffer ahead of the SRAM pins stays beside them, so the pins keep a short
+  # wire, and its input moves up the branch past buffers that feed only SRAM clock pins.
   set candidates [dict create]
+  set last_buffers [dict create]
   foreach iterm $sram_clock_pins {
-    set net [$iterm getNet]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      dict set last_buffers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  foreach last [dict values $last_buffers] {
+    set last_delay [expr {[get_property [get_pins [$last getName]/X] arrival_max_rise] \
+                          - [get_property [get_pins [$last getName]/A] arrival_max_rise]}]
+    set net [[$last findITerm A] getNet]
     set destination $net
     while {1} {
       set driver [$net getFirstOutput]
@@ -164,16 +175,17 @@ if {$advance > 0} {
         break
       }
       set input_arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
-      if {$input_arrival < $target - 0.05} {
+      if {$input_arrival + $last_delay < $target - 0.1} {
         break
       }
       dict set candidates [$buffer getName] 1
       set destination [[$buffer findITerm A] getNet]
       set net $destination
     }
-    if {$destination ne [$iterm getNet]} {
-      $iterm disconnect
-      $iterm connect $destination
+    set last_input [$last findITerm A]
+    if {$destination ne [$last_input getNet]} {
+      $last_input disconnect
+      $last_input connect $destination
     }
   }
 
@@ -199,7 +211,7 @@ if {$advance > 0} {
       set removed 1
     }
   }
-  puts "SRAM clock pins moved up their branches, $removed_count buffers removed"
+  puts "SRAM branches shortened, $removed_count buffers removed"
   estimate_parasitics -placement
   set branch_file [open $::env(REPORTS)/sram_branch.txt w]
   foreach iterm $sram_clock_pins {
@@ -415,6 +427,10 @@ if {$readout_target > 0} {
   }
   close $branch_file
 }
+
+# Buffer long clock wires left by the branch changes
+repair_clock_nets
+detailed_placement
 
 # Repair slews, then setup on the aged slow view
 repair_design

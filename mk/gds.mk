@@ -11,7 +11,7 @@ STREAM := klayout -zz -r flow/stream.py -rd tech_file=$(KLAYOUT_TECH) \
 # Stream the final DEF with the kit's cell layouts
 $(BUILD)/final.gds: $(call hash,$(GDS_DEF) flow/stream.py)
 	@mkdir -p $(LOGS)
-	$(STREAM) -rd def_file=$(GDS_DEF) -rd gds_file=$@ -rd cell_gds="$(CELL_GDS)" 2>&1 | tee $(LOGS)/6_stream.log
+	$(call timed,gds,$(STREAM) -rd def_file=$(GDS_DEF) -rd gds_file=$@ -rd cell_gds="$(CELL_GDS)" 2>&1 | tee $(LOGS)/6_stream.log)
 	test -s $@
 
 gds: $(BUILD)/final.gds
