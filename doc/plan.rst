@@ -483,10 +483,8 @@ on Metal5 over the macros.
 The ``core_clk`` trunk runs down the centre channel on Metal4 and along each
 band on Metal5, both at double width by a non-default rule, so it crosses no
 macro. The readout output budget gives no credit for the mean clock
-latency, so the ``rd_`` output registers need an early branch of the tree.
-Such a branch is not built yet. The response registers also take
-``rd_rsp_ready`` through a gate, and an early capture clock takes the same
-time from that input path, so ``rd_rsp_ready`` must be registered first.
+latency, so the ``rd_`` port registers take a branch of their own, and
+the SRAMs are clocked ahead of the registers (Main sizes and margins).
 
 Signals use Metal1 to Metal5. The power grid uses Metal1 rails, Metal5
 straps and TopMetal1 straps. Over a macro the Metal5 straps pick up the
@@ -644,10 +642,94 @@ SRAM read and hold
 The slowest clock to read data, 5.43 ns, becomes 5.43 x 1.06 x 1.05 = 6.05 ns
 with aging and the late derate. Against 7.2859 - 0.2186 = 7.067 ns this
 leaves about 1.0 ns for the wire from ``A_DOUT`` and the register's setup,
-and about 0.6 ns of slack after both (estimate). Hold on the address and data
-inputs is up to 1.03 ns at the slow corner with a 0.3 ns clock slew and
-0.45 ns at the fast corner (estimate), which about two delay cells at each
-pin cover.
+and about 0.6 ns of slack after both at equal clock arrival (estimate). Hold
+on the address and data inputs is up to 1.03 ns at the slow corner with a
+0.3 ns clock slew and 0.45 ns at the fast corner (estimate).
+
+The SRAM clock pins are therefore clocked early, by an advance A before the
+mean register arrival at the aged slow corner. An earlier SRAM clock moves
+each figure as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Effect of an advance A
+     - Bound on A
+   * - Register to SRAM address and data input, hold
+     - The hold need falls by A at slow and by about A/2 at fast, where the
+       tree's buffers are about twice as fast. A register's own clock to
+       output covers about 0.3 ns at slow and 0.15 ns at fast.
+     - A >= 1.03 - 0.3 = 0.73 ns at slow, and A/2 >= 0.45 - 0.15 = 0.3 ns at
+       fast, so A >= 0.73 ns
+   * - SRAM read to the read data register, setup
+     - The slack grows from about 0.6 ns to 0.6 + A.
+     - None
+   * - Register to SRAM input, setup
+     - The path loses A. The address and data setup is negative and the
+       enables need up to 0.97 ns, so the longest need is about 0.55 ns clock
+       to output, 0.3 ns of wire and 0.97 ns, 1.82 ns in all.
+     - A <= 7.067 - 1.82 = 5.2 ns
+   * - SRAM read to the read data register, hold at fast
+     - The fast clock to read data, at least 1.87 ns, loses about A/2 against
+       a hold need of about 0.1 ns with uncertainty.
+     - A/2 <= 1.77 ns, so A <= 3.5 ns
+
+Any advance between 0.73 and 3.5 ns meets every bound. The plan takes 1.0 ns
+(``SRAM_CLOCK_ADVANCE_NS``), which covers the slow hold shortfall with 0.27 ns
+to spare for skew inside the register tree and leaves the read data hold at
+fast with more than 1.3 ns. The tree builder balances the SRAMs against the
+registers with delay buffers, both on the SRAM branches and ahead of the
+register tree. The tree stage removes the delay buffers ahead of the register
+tree and moves each SRAM clock pin up its own branch, past buffers that feed
+only SRAM clock pins, until it arrives A before the mean register. Delay cells
+cover the hold that remains. Every register stays on the same tree, so this is
+not the later tap for the input registers that the review rejected (DR8).
+
+Readout clock branch
+~~~~~~~~~~~~~~~~~~~~
+
+The readout outputs count the clock's insertion against their budget, and the
+inputs get the mean register arrival M as credit, because the ranging
+engine's clock is not known to arrive later than the ``core_clk`` port. The
+port registers stand beside their pins at the east edge, so each path inside
+the block is short, and the response registers both launch ``rd_rsp_data``
+and take ``rd_rsp_ready`` through its enable logic. ``rd_rsp_ready`` cannot
+be registered first, because the response register must load in the same
+cycle in which the engine takes a response, or one response per cycle cannot
+be kept.
+
+At the tree stage of the comparison run (runs/006, run E, aged slow,
+placement estimate) a response register clocked at insertion L gave these
+slacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack at the measured L
+     - As a function of L
+   * - Response register to ``rd_rsp_data`` output
+     - +0.99 ns at L = 1.40 ns
+     - 2.39 - L
+   * - ``rd_rsp_ready`` to a response register (input buffer, the enable
+       gate, the buffers for its fanout of 34, the select, setup)
+     - -0.61 ns at L = 1.18 ns
+     - L - 1.79
+   * - ``rd_req_addr`` to its capture register
+     - +0.85 ns at L = 1.40 ns
+     - L - 0.55
+
+The first two balance at L = 2.09 ns with 0.30 ns each, which is the mean
+register arrival M (2.07 ns). An early branch would gain the outputs what it
+costs ``rd_rsp_ready``. The port registers therefore take a branch of their
+own whose mean insertion is set to 2.05 ns at the aged slow corner
+(``READOUT_CLOCK_INSERTION_NS``), so that they stay together rather than
+spread over the tree's 1.7 to 2.4 ns. The branch is built after the tree: a
+repeater every 250 um from the ``core_clk`` tree buffer whose arrival fits, a
+root buffer beside the registers, leaf buffers of at most eight registers,
+and delay buffers at the root until the registers' mean is within half a
+buffer of the target. Sign-off lists the registers under ``[[timing.offset]]``.
 
 Carrier loop
 ~~~~~~~~~~~~

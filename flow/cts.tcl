@@ -223,12 +223,14 @@ if {$advance > 0} {
   exec cat $::env(REPORTS)/sram_branch.txt >@ stdout
 }
 
-# Clock the readout port registers from an early branch
+# Clock the readout port registers from a branch of their own
 # The readout outputs count the clock's insertion against their budget, while the inputs
-# get the mean insertion as credit, so the port registers take a branch of their own whose
-# insertion is READOUT_CLOCK_INSERTION_NS at the aged slow corner. The branch is a root
-# buffer beside the registers, driven from the core_clk tree net that arrives early enough,
-# and leaf buffers of at most eight registers each. Registers behind a clock gate stay put.
+# get the mean insertion as credit, and the response registers both launch rd_rsp_data and
+# take rd_rsp_ready. The port registers therefore take a branch whose mean insertion is
+# READOUT_CLOCK_INSERTION_NS at the aged slow corner, derived in the plan. The branch is
+# fed from a core_clk tree buffer through repeaters, with a root buffer beside the
+# registers, leaf buffers of at most eight registers each, and delay buffers at the root.
+# Registers behind a clock gate stay on their tree.
 set readout_target $::env(READOUT_CLOCK_INSERTION_NS)
 if {$readout_target > 0} {
   # Find the registers behind the rd_ ports, through buffers and at most two gates
@@ -396,15 +398,21 @@ if {$readout_target > 0} {
   }
   detailed_placement
 
-  # Add delay at the root until the latest register is within one buffer of the target
+  # Add delay at the root until the registers' mean is within half a buffer of the target
   set delay_index 0
   while {1} {
     estimate_parasitics -placement
-    set latest 0
+    set earliest 99.0
+    set latest 0.0
+    set total 0.0
     foreach inst $branch_registers {
-      set latest [expr {max($latest, [get_property [get_pins [$inst getName]/CLK] arrival_max_rise])}]
+      set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      set earliest [expr {min($earliest, $arrival)}]
+      set latest [expr {max($latest, $arrival)}]
+      set total [expr {$total + $arrival}]
     }
-    if {$readout_target - $latest < 0.12 || $delay_index >= 8} {
+    set mean [expr {$total / [llength $branch_registers]}]
+    if {$readout_target - $mean < 0.07 || $delay_index >= 12} {
       break
     }
     set delay [odb::dbInst_create $block $buffer_master readout_clkbuf_delay_$delay_index]
@@ -420,7 +428,8 @@ if {$readout_target > 0} {
     detailed_placement
     incr delay_index
   }
-  puts "readout branch: $leaf_index leaf buffers, $delay_index delay buffers, latest register clock [format %.3f $latest] ns"
+  puts "readout branch: $leaf_index leaf buffers, $delay_index delay buffers,\
+    register clocks [format %.3f $earliest] to [format %.3f $latest] ns, mean [format %.3f $mean] ns"
   set branch_file [open $::env(REPORTS)/readout_branch.txt w]
   foreach inst $branch_registers {
     puts $branch_file [$inst getName]

@@ -53,12 +53,12 @@ modes = ["func"]
 input_ns = [0.0, 2.9144]
 output_ns = [0.0, 2.9144]
 
-# Readout port registers on their own early branch of core_clk
+# Readout port registers on a branch of their own
 [[timing.offset]]
 name = ["u_readout.request_valid*", "u_readout.request_address*", "u_readout.rd_req_ready*",
         "u_readout.rd_rsp_valid*", "u_readout.rd_rsp_data*", "u_readout.skid_valid*",
         "u_control.release_seen*", "u_control.image_done_event*", "u_control.image_sel*"]
-reason = "the readout outputs count core_clk insertion against their 2.327 ns budget, so every rd_ port register is clocked from an early branch (flow/cts.tcl, READOUT_CLOCK_INSERTION_NS); the plan's Port budgets section derives its insertion"
+reason = "every rd_ port register is clocked from a branch of its own (flow/cts.tcl, READOUT_CLOCK_INSERTION_NS), whose mean insertion the plan derives from the output budget, which counts core_clk insertion, and the rd_rsp_ready input path, which gets the mean insertion as credit"
 
 # Crossings between adc_clk and core_clk
 [[crossing]]
