@@ -60,8 +60,9 @@ def pin_center(iterm):
 
 # Place each read data register under its DOUT pin
 # The register holds its value between reads, so a DOUT pin drives the register's enable
-# multiplexer and that drives the register. Both stand at the pin's x, the multiplexer in
-# the first row outside the halo on the pin edge and the register in the second.
+# multiplexer (one or two gates, and any buffer that placement repair added) and that
+# drives the register. All stand at the pin's x, the gates in the first row outside the
+# halo on the pin edge and the register in the second.
 def read_path(net):
     paths = []
     for load in net.getITerms():
@@ -69,7 +70,7 @@ def read_path(net):
         if not load.isInputSignal() or inst.getMaster().isBlock():
             continue
         gates = []
-        while not is_flop(inst) and len(gates) < 2:
+        while not is_flop(inst) and len([gate for gate in gates if not is_buffer(gate)]) < 2 and len(gates) < 4:
             gates.append(inst)
             outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
             if len(outputs) != 1:

@@ -22,9 +22,12 @@ proc load_signoff_corners {} {
 }
 
 # Read the constraints with the clocks propagated through the built tree
+# The port budgets count from the mean clock arrival that the SDC measures when it is read,
+# so the parasitics are estimated first; a stage that gets better parasitics reads it again.
 proc load_tree_timing {} {
   load_signoff_corners
   set ::clock_tree_built 1
+  estimate_parasitics -placement
   read_sdc_strict $::env(FUNC_SDC)
 }
 
@@ -44,9 +47,13 @@ proc report_stage {stage} {
   puts $out "setup_tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
   puts $out "hold_wns [sta::format_time [sta::worst_slack_cmd min] 3]"
   puts $out "hold_tns [sta::format_time [sta::total_negative_slack_cmd min] 3]"
+  # Take the worst over every path group, not the first group's path
   foreach corner {slow fast unaged} {
-    set path [lindex [find_timing_paths -path_delay min -scenes $corner] 0]
-    puts $out "hold_wns_$corner [sta::format_time [$path slack] 3]"
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1] {
+      set worst [expr {min($worst, [$path slack])}]
+    }
+    puts $out "hold_wns_$corner [sta::format_time $worst 3]"
   }
   puts $out "cells [llength [get_cells *]]"
   close $out

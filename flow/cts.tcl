@@ -33,11 +33,11 @@ check_placement -verbose
 
 # Read the constraints again with the clocks propagated
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc_strict $::env(FUNC_SDC)
 # Lift the test control cases while repairing, so that repair_design buffers them
 set test_controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_controls
-estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $::env(REPORTS)/4_cts_latency.rpt
 report_clock_skew -setup > $::env(REPORTS)/4_cts_skew.rpt
 puts "after the tree"
@@ -230,7 +230,6 @@ if {$advance > 0} {
 # READOUT_CLOCK_INSERTION_NS at the aged slow corner, derived in the plan. The branch is
 # fed from a core_clk tree buffer through repeaters, with a root buffer beside the
 # registers, leaf buffers of at most eight registers each, and delay buffers at the root.
-# Registers behind a clock gate stay on their tree.
 set readout_target $::env(READOUT_CLOCK_INSERTION_NS)
 if {$readout_target > 0} {
   # Find the registers behind the rd_ ports, through buffers and at most two gates
@@ -294,27 +293,59 @@ if {$readout_target > 0} {
       lappend queue [[$inst findITerm X] getNet]
     }
   }
+  # Collect the branch's sinks: each ungated register, and the clock gate ahead of a gated one
+  # A gated register keeps the tree below its gate, and the gate's clock pin joins the branch.
   set branch_registers {}
+  set sinks [dict create]
   foreach inst $port_registers {
-    if {[dict exists $ungated [[[$inst findITerm CLK] getNet] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    set sink ""
+    while {$net ne "NULL"} {
+      if {[dict exists $ungated [$net getName]]} {
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        set net "NULL"
+        break
+      }
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {[regexp {^sg13g2_(slgcp|lgcp)_} $master]} {
+        set sink $cell
+        set net [[$cell findITerm CLK] getNet]
+      } elseif {[string match sg13g2_buf_* $master]} {
+        set net [[$cell findITerm A] getNet]
+      } else {
+        set net "NULL"
+      }
+    }
+    if {$net eq "NULL"} {
+      puts "readout register [$inst getName] is not on the ungated core_clk tree and keeps its clock"
+      continue
+    }
+    if {$sink eq ""} {
+      set sink $inst
+    }
+    dict set sinks [$sink getName] $sink
+    if {![regexp {^sg13g2_(slgcp|lgcp)_} [[$inst getMaster] getName]]} {
       lappend branch_registers $inst
-    } else {
-      puts "readout register [$inst getName] is behind a clock gate and keeps its tree"
     }
   }
-  puts "readout port registers on the early branch: [llength $branch_registers] of [llength $port_registers]"
+  puts "readout port registers on the branch: [llength $branch_registers] of [llength $port_registers],\
+    [dict size $sinks] sinks"
 
-  # Order the registers along the edge and cluster them by eight
+  # Order the sinks along the edge and cluster them by eight
   set sum_x 0
   set sum_y 0
   set placed {}
-  foreach inst $branch_registers {
+  foreach inst [dict values $sinks] {
     lassign [$inst getLocation] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
     lappend placed [list $inst $y]
   }
-  set count [llength $branch_registers]
+  set count [llength $placed]
   set centre_x [expr {$sum_x / $count}]
   set centre_y [expr {$sum_y / $count}]
   set placed [lsort -integer -index 1 $placed]
@@ -440,6 +471,11 @@ if {$readout_target > 0} {
 # Buffer long clock wires left by the branch changes
 repair_clock_nets
 detailed_placement
+
+# Read the constraints again on the changed trees, since the port budgets follow the mean arrival
+estimate_parasitics -placement
+read_sdc_strict $::env(FUNC_SDC)
+unset_case_analysis $test_controls
 
 # Repair slews, then setup on the aged slow view
 repair_design

@@ -14,10 +14,12 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Read the routed wires' parasitics
+# Read the routed wires' parasitics, then the constraints again on them
 foreach corner {slow fast unaged} {
   read_spef -corner $corner $::env(BUILD)/5_2_route.spef
 }
+read_sdc_strict $::env(FUNC_SDC)
+unset_case_analysis $test_controls
 puts "routed, before repair"
 report_worst_slack -max
 report_worst_slack -min

@@ -21,6 +21,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(BUILD)/final.spef
 read_spef $::env(BUILD)/final.spef
+read_sdc_strict $::env(FUNC_SDC)
 report_stage 6_final
 report_clock_latency -include_internal_latency > $::env(REPORTS)/6_final_latency.rpt
 report_clock_skew -setup > $::env(REPORTS)/6_final_skew.rpt

@@ -41,6 +41,8 @@ pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $::env(REPORTS)/5_1_congestion.rpt
 estimate_parasitics -global_routing
+read_sdc_strict $::env(FUNC_SDC)
+unset_case_analysis $test_controls
 puts "after global routing"
 report_worst_slack -max
 report_worst_slack -min

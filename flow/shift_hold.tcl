@@ -6,11 +6,11 @@ set_thread_count $::env(THREADS)
 read_db [stage_db 4_1_cts]
 load_signoff_corners
 set ::clock_tree_built 1
-read_sdc_strict $::env(SHIFT_SDC)
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
+read_sdc_strict $::env(SHIFT_SDC)
 puts "shift mode before repair"
 report_worst_slack -min
 report_worst_slack -max

@@ -337,6 +337,7 @@ module cir #(
   cir_readout u_readout (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .rd_req_valid  (rd_req_valid),
     .rd_req_ready  (rd_req_ready),
     .rd_req_addr   (rd_req_addr),

@@ -2,6 +2,7 @@
 module cir_readout (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         rd_req_valid,
   output logic         rd_req_ready,
@@ -63,6 +64,7 @@ module cir_readout (
   logic        skid_valid;
   logic [31:0] skid_data;
   logic        port_free;
+  logic        port_clk;
 
   // Capture the request port
   always_ff @(posedge clk) begin
@@ -186,16 +188,36 @@ module cir_readout (
   end
 
   // Drive the response port
-  // Only the port register and the skid flag depend on rd_rsp_ready, so the
-  // queue sees a registered ready.
+  // Only the port registers and the skid flag depend on rd_rsp_ready, so the
+  // queue sees a registered ready. The port registers load through a clock
+  // gate enabled by port_free: rd_rsp_ready then reaches one gate enable and
+  // the skid flag, not the enables of 33 registers, which keeps its path
+  // inside the readout input budget.
   assign port_free = !rd_rsp_valid || rd_rsp_ready;
+
+  cir_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_free),
+    .test_enable (scan_en),
+    .gclk        (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_rsp_valid <= 1'b0;
+    end else begin
+      rd_rsp_valid <= skid_valid || response_pop;
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    rd_rsp_data <= skid_valid ? skid_data : response_head;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_rsp_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (port_free) begin
-      rd_rsp_valid <= skid_valid || response_pop;
       skid_valid <= 1'b0;
     end else begin
       skid_valid <= skid_valid || response_pop;
@@ -203,9 +225,6 @@ module cir_readout (
   end
 
   always_ff @(posedge clk) begin
-    if (port_free) begin
-      rd_rsp_data <= skid_valid ? skid_data : response_head;
-    end
     if (response_pop) begin
       skid_data <= response_head;
     end
