@@ -7,7 +7,10 @@ through the plan and recomputed its budgets, and each finding below is a
 fault shown by a failing case. Findings DR1 to DR8 come from the first review
 of the plan. Findings R2-1 to R2-6 come from a second review of the revised
 plan. Findings S1 and S2 come from the first full sign-off run (runs/005),
-from a surviving mutant and from the setup slack. Every fix is in
+from a surviving mutant and from the setup slack. Findings R3-1 to R3-6 come
+from a review of the clock plan change that clocks the SRAMs early and gives
+the readout port registers a branch of their own, by a reader who had no part
+in it and who timed the tree-stage databases of runs/006. Every fix is in
 *Lakeside-CIR plan* and *Lakeside-CIR interface*.
 
 The last column names the bench test, script or flow run that covers each
@@ -188,3 +191,60 @@ run.
      - The bench's code hold check in every run, and ``make
        code-hold-fault``, in which a copy of the RTL accepts code writes
        while running and the check stops bench test ``code_write``
+   * - R3-1
+     - The 33 response registers both drive ``rd_rsp_data`` and take
+       ``rd_rsp_ready`` through their enables, a 1.70 ns path. On one
+       register the input missed by 0.66 ns while the output had 0.32 ns,
+       so no clock insertion of the readout branch met both.
+     - High
+     - The response registers load through a clock gate enabled by the
+       port's free condition (RTL change after freeze), so ``rd_rsp_ready``
+       reaches one gate enable and the skid flag. The branch takes the
+       gate's clock pin, and its mean insertion is set at the mean register
+       arrival, where the tree-stage slacks balance.
+     - Routed sign-off timing of run 007, ``rd_`` input and output items
+   * - R3-2
+     - The stages after the tree read the SDC before any parasitics, so
+       the readout output budget counted 1.19 ns of insertion where the
+       estimate gives 1.96 ns. The flow judged the outputs 0.77 ns better
+       than sign-off does and accepted hold cells on them.
+     - High
+     - Every stage after the tree estimates parasitics before it reads the
+       SDC, and reads it again on global-route or extracted parasitics.
+     - Stage logs of run 007 against its routed sign-off timing
+   * - R3-3
+     - The plan gave no hold bound for the ``rd_`` outputs. With the
+       outputs' minimum delay of 0 against the mean register, registers
+       clocked early miss hold at every corner (``rd_rsp_data[21]``
+       -0.16 ns at fast with the branch at 1.2 ns).
+     - Medium
+     - The branch now sits at the mean register arrival, not early, which
+       gives the outputs the same hold as any register at the mean.
+     - Routed sign-off hold of run 007, output items at every corner
+   * - R3-4
+     - The branch builder accepted whatever insertion it reached (1.498 ns
+       against a target of 1.3 ns) without a message.
+     - Medium
+     - The builder reports the branch's earliest, latest and mean register
+       clock, and adds root delay by the mean. It does not stop the flow.
+       Sign-off timing is the check.
+     - Tree-stage log of run 007 (not a failing check: listed as a
+       weakness)
+   * - R3-5
+     - The plan's bounds for the SRAM advance left out the derates on the
+       clock paths after the split, the registers' real clock to output
+       (0.45 to 0.49 ns) and the hold uncertainty, and took fast buffers as
+       twice as quick where they are 2.5 times. At a nominal advance of
+       0.8 ns the effective hold advance was 0.51 ns at slow and 0.18 ns at
+       fast, so fast binds and 87 delay cells stay at SRAM pins.
+     - Medium
+     - The plan restates the bounds with these terms. The advance stays at
+       1.0 ns nominal, inside every bound, and delay cells cover the rest.
+     - Routed sign-off hold at the SRAM pins in run 007, at all corners
+   * - R3-6
+     - The stage summaries gave each corner's hold from the first path
+       group, not the worst, and showed all three corners positive where
+       fast was -0.16 ns.
+     - Low
+     - The summaries take the worst path of every group for each corner.
+     - Stage summaries of run 007

@@ -646,8 +646,13 @@ and about 0.6 ns of slack after both at equal clock arrival (estimate). Hold
 on the address and data inputs is up to 1.03 ns at the slow corner with a
 0.3 ns clock slew and 0.45 ns at the fast corner (estimate).
 
-The SRAM clock pins are therefore clocked early, by an advance A before the
-mean register arrival at the aged slow corner. An earlier SRAM clock moves
+The SRAM clock pins are therefore clocked early, by a nominal advance A
+before the mean register arrival at the aged slow corner. The register and
+SRAM trees part at the ``core_clk`` port, so about 2 ns of clock on each side
+carries the clock derates (late 1.0815, early 0.9215), and a hold check sees
+less than A. At a nominal 0.8 ns the tree-stage database of runs/006 (run E)
+gave an effective hold advance of 0.51 ns at slow and 0.18 ns at fast, where
+the tree's buffers are about 2.5 times quicker. An earlier SRAM clock moves
 each figure as follows.
 
 .. list-table::
@@ -657,34 +662,36 @@ each figure as follows.
      - Effect of an advance A
      - Bound on A
    * - Register to SRAM address and data input, hold
-     - The hold need falls by A at slow and by about A/2 at fast, where the
-       tree's buffers are about twice as fast. A register's own clock to
-       output covers about 0.3 ns at slow and 0.15 ns at fast.
-     - A >= 1.03 - 0.3 = 0.73 ns at slow, and A/2 >= 0.45 - 0.15 = 0.3 ns at
-       fast, so A >= 0.73 ns
+     - The need, up to 1.12 ns at slow with a 0.3 ns clock slew (0.78 to
+       0.84 ns at the built slews of 0.04 to 0.09 ns) and 0.45 ns at fast,
+       plus 0.05 ns of uncertainty, falls by the effective advance. A
+       register's clock to output (0.45 to 0.49 ns at slow) covers the rest.
+     - None: delay cells at the pins cover what the advance leaves
    * - SRAM read to the read data register, setup
-     - The slack grows from about 0.6 ns to 0.6 + A.
+     - The slack grows from about 0.6 ns to 0.6 ns plus the advance.
      - None
    * - Register to SRAM input, setup
-     - The path loses A. The address and data setup is negative and the
-       enables need up to 0.97 ns, so the longest need is about 0.55 ns clock
-       to output, 0.3 ns of wire and 0.97 ns, 1.82 ns in all.
+     - The path loses the advance. The enables need up to 0.97 ns of setup,
+       about 1.82 ns with clock to output and wire.
      - A <= 7.067 - 1.82 = 5.2 ns
    * - SRAM read to the read data register, hold at fast
-     - The fast clock to read data, at least 1.87 ns, loses about A/2 against
-       a hold need of about 0.1 ns with uncertainty.
-     - A/2 <= 1.77 ns, so A <= 3.5 ns
+     - The fast clock to read data, at least 1.87 ns, loses about A/2.5
+       against a hold need of about 0.1 ns with uncertainty.
+     - A <= 4.4 ns
 
-Any advance between 0.73 and 3.5 ns meets every bound. The plan takes 1.0 ns
-(``SRAM_CLOCK_ADVANCE_NS``), which covers the slow hold shortfall with 0.27 ns
-to spare for skew inside the register tree and leaves the read data hold at
-fast with more than 1.3 ns. The tree builder balances the SRAMs against the
-registers with delay buffers, both on the SRAM branches and ahead of the
-register tree. The tree stage removes the delay buffers ahead of the register
-tree and moves each SRAM clock pin up its own branch, past buffers that feed
-only SRAM clock pins, until it arrives A before the mean register. Delay cells
-cover the hold that remains. Every register stays on the same tree, so this is
-not the later tap for the input registers that the review rejected (DR8).
+The advance removes most of the SRAM hold need without a bound that binds
+below 4 ns. The plan takes a nominal 1.0 ns (``SRAM_CLOCK_ADVANCE_NS``),
+which the tree stage reaches to within one buffer (0.76 to 0.87 ns in run E),
+and delay cells cover the rest (87 at SRAM pins in run E, against 232 without
+the advance). A larger advance would remove more of them at no cost to the
+other bounds. The tree builder balances the SRAMs against the registers with
+delay buffers, both on the SRAM branches and ahead of the register tree. The
+tree stage removes the delay buffers ahead of the register tree, keeps the
+last buffer of each SRAM branch beside its pins, and moves that buffer's
+input up the branch, past buffers that feed only SRAM clock pins, until the
+pins arrive A before the mean register. Every register stays on the same
+tree, so this is not the later tap for the input registers that the review
+rejected (DR8).
 
 Readout clock branch
 ~~~~~~~~~~~~~~~~~~~~
@@ -694,14 +701,16 @@ inputs get the mean register arrival M as credit, because the ranging
 engine's clock is not known to arrive later than the ``core_clk`` port. The
 port registers stand beside their pins at the east edge, so each path inside
 the block is short, and the response registers both launch ``rd_rsp_data``
-and take ``rd_rsp_ready`` through its enable logic. ``rd_rsp_ready`` cannot
-be registered first, because the response register must load in the same
-cycle in which the engine takes a response, or one response per cycle cannot
-be kept.
+and take ``rd_rsp_ready``. ``rd_rsp_ready`` cannot be registered first,
+because the response register must load in the same cycle in which the
+engine takes a response, or one response per cycle cannot be kept. The
+response registers therefore load through a clock gate enabled by the port's
+free condition, so ``rd_rsp_ready`` reaches one gate enable and the skid flag
+rather than the enables of 33 registers.
 
-At the tree stage of the comparison run (runs/006, run E, aged slow,
-placement estimate) a response register clocked at insertion L gave these
-slacks.
+Before the clock gate, at the tree stage of the comparison run (runs/006,
+run E, aged slow, placement estimate), a response register clocked at
+insertion L gave these slacks.
 
 .. list-table::
    :header-rows: 1
@@ -720,10 +729,14 @@ slacks.
      - +0.85 ns at L = 1.40 ns
      - L - 0.55
 
-The first two balance at L = 2.09 ns with 0.30 ns each, which is the mean
-register arrival M (2.07 ns). An early branch would gain the outputs what it
-costs ``rd_rsp_ready``. The port registers therefore take a branch of their
-own whose mean insertion is set to 2.05 ns at the aged slow corner
+With the SDC read before the parasitics these figures were 0.77 ns kind to
+the outputs (review R3-2), and read as the sign-off reads them the input and
+output slack of one register summed to -0.34 ns (R3-1), so no insertion met
+both. The clock gate takes about 1.1 ns out of the ``rd_rsp_ready`` path.
+An early branch gains the outputs what it costs ``rd_rsp_ready`` and the
+outputs' hold (R3-3). The port registers therefore take a branch of their
+own whose mean insertion is set to 2.05 ns at the aged slow corner, near the
+mean register arrival of about 2.07 ns
 (``READOUT_CLOCK_INSERTION_NS``), so that they stay together rather than
 spread over the tree's 1.7 to 2.4 ns. The branch is built after the tree: a
 repeater every 250 um from the ``core_clk`` tree buffer whose arrival fits, a
