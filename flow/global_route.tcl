@@ -62,8 +62,15 @@ if {$::env(GRT_REPAIR)} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_timing.rpt
 }
 
-# Repair antennas, then fill the rows
+# Repair antennas, then the slews that the diodes' load adds, then fill the rows
 repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin 10
+if {$::env(GRT_REPAIR)} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin 10
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_diodes.rpt
+}
 check_placement -verbose
 filler_placement $::env(FILL_CELLS)
 global_connect
