@@ -734,11 +734,18 @@ the outputs (review R3-2), and read as the sign-off reads them the input and
 output slack of one register summed to -0.34 ns (R3-1), so no insertion met
 both. The clock gate takes about 1.1 ns out of the ``rd_rsp_ready`` path.
 An early branch gains the outputs what it costs ``rd_rsp_ready`` and the
-outputs' hold (R3-3). The port registers therefore take a branch of their
-own whose mean insertion is set to 2.05 ns at the aged slow corner, near the
-mean register arrival of about 2.07 ns
-(``READOUT_CLOCK_INSERTION_NS``), so that they stay together rather than
-spread over the tree's 1.7 to 2.4 ns. The branch is built after the tree: a
+outputs' hold (R3-3). With the gate, the tree-stage run with
+the branch at a mean of 2.09 ns (run F, before the gate was in its netlist,
+with the SDC read on parasitics) gave the outputs -0.35 ns, with an output
+path of 0.72 ns from the register's clock, so that an output has 1.76 - L
+of slack. The ``rd_rsp_ready`` path to the gate's enable is about 0.5 ns and
+its slack is about L - 0.4 ns, and the inputs that go straight to a register
+have more. The outputs' hold at fast needs L to stay within about 0.45 ns of
+the mean arrival. The port registers therefore take a branch of their own
+whose mean insertion at the register pins is 1.5 ns at the aged slow corner
+(``READOUT_CLOCK_INSERTION_NS``), which leaves about 0.26 ns on the outputs
+and keeps the registers together rather than spread over the tree's 1.7 to
+2.4 ns. The branch is built after the tree: a
 repeater every 250 um from the ``core_clk`` tree buffer whose arrival fits, a
 root buffer beside the registers, leaf buffers of at most eight registers,
 and delay buffers at the root until the registers' mean is within half a
