@@ -4,3 +4,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 003-detector-and-filter,647f3bf,detailed placement,-0.44,-1.79,-0.44,not run,not run,849740 (synthesis),61467,difference back in the detector cycle; Kogge-Stone adders
 004-lane-seeds-and-code-copy,7d355aa,detailed placement,-0.26,-0.49,-0.54,not run,not run,1530432 (synthesis with the SRAMs),60632,lanes seeded in their bands; code register per column; ports buffered
 005-first-routed,dafff64,routed and signed off (SIGNOFF FAIL),-3.44,-107.8,-0.32,0,0,1873742 (design area after routing),148563 (with fill cells),first full pass; hold cells at SRAM pins with slow slews; ECO did not converge
+006-sram-clock-advance (A),60ccfcc,global route with repair,-0.82,-27.65,+0.006,0,not run,,148476 (with fill cells),SRAM clock pins 1.0 ns early by their delay chains; 517 delay cells (56 at SRAM pins)
+006-sram-clock-advance (B),60ccfcc,global route with repair,-0.86,-30.80,-0.017,0,not run,,148238 (with fill cells),delay cells moved onto the SRAM pins; 1061 delay cells (232 at SRAM pins)
+006-sram-clock-advance (E),0b67966,global route with repair,-0.85,-26.02,-0.059,0,not run,,148476 (with fill cells),last SRAM branch buffer kept at the pins; SDC read before parasitics (review R3-2)
+006-sram-clock-advance (F),fd6ddae,clock tree and repair,-0.35,-10.02,-0.021,not run,not run,,62826,SDC read on parasitics; readout branch mean 2.09 ns; rd_ outputs -0.35 ns
