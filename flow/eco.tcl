@@ -87,11 +87,32 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_1_conges
 
 # Route the changed nets and fill the rows again
 # With nothing changed the routed wires stand as they are.
+# A second pass takes up markers that the first left, and any still left are reported
+# here and fail sign-off's routing check.
+proc drc_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  return $count
+}
 if {$new_cells + $changed_cells > 0} {
+  set drc_report $::env(REPORTS)/6_1_eco_drc.rpt
   detailed_route \
     -droute_end_iter 64 \
-    -output_drc $::env(REPORTS)/6_1_eco_drc.rpt \
+    -output_drc $drc_report \
     -verbose 1
+  set markers [drc_markers $drc_report]
+  puts "eco: $markers routing markers after the first pass"
+  if {$markers > 0} {
+    detailed_route \
+      -droute_end_iter 64 \
+      -output_drc $drc_report \
+      -verbose 1
+    puts "eco: [drc_markers $drc_report] routing markers after the second pass"
+  }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
