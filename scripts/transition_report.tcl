@@ -37,6 +37,10 @@ read_db $::env(DB)
 load_tree_timing
 
 # Annotate parasitics
+# A driver whose net has no load and no wire, such as an SRAM's unused port-B read output,
+# gets no parasitics from the extractor, and the timer lists it as unannotated even when the
+# pin is left open. It is counted and listed, not failed. Every other driver without
+# parasitics fails, and so does one whose loads are only partly annotated.
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   if {![file isfile $::env(SPEF)]} {
     fail "input: $::env(SPEF) does not exist"
@@ -44,16 +48,95 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   }
   read_spef $::env(SPEF)
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-      ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+
+  # Read the drivers and loads that the timer lists
+  set counts {}
+  set drivers [dict create unannotated {} partial {}]
+  set partial_loads {}
+  set section ""
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+      set section unannotated
+      dict set counts $section $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+      set section partial
+      dict set counts $section $count
+    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> pin]} {
+      dict lappend drivers $section $pin
+    } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line -> pin]} {
+      dict lappend partial_loads [lindex [dict get $drivers partial] end] $pin
+    } elseif {[string trim $line] ne ""} {
+      fail "input: unexpected line in the parasitic annotation report: $line"
+      finish
+    }
+  }
+  if {[dict size $counts] != 2 ||
+      [llength [dict get $drivers unannotated]] != [dict get $counts unannotated] ||
+      [llength [dict get $drivers partial]] != [dict get $counts partial]} {
     fail "input: could not read the parasitic annotation report"
     finish
   }
-  say "parasitics from $::env(SPEF), $unannotated drivers unannotated, $partial partly"
-  if {$unannotated + $partial > 0} {
-    fail "input: $::env(SPEF) leaves [expr {$unannotated + $partial}] drivers without parasitics"
+  say "parasitics from $::env(SPEF), [dict get $counts unannotated] drivers unannotated,\
+    [dict get $counts partial] partly"
+
+  # Sort the unannotated drivers by their nets
+  set block [ord::get_db_block]
+  set unloaded {}
+  set unloaded_count 0
+  foreach pin [dict get $drivers unannotated] {
+    set slash [string last / $pin]
+    if {$slash < 0} {
+      set owner "port $pin"
+      set term [$block findBTerm $pin]
+    } else {
+      set owner [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $owner]
+      set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+    }
+    if {$term eq "NULL"} {
+      fail "input: unannotated driver $pin is not in the database"
+      continue
+    }
+
+    # Count an output left open like one on a net without load and wire
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      dict lappend unloaded $owner [string range $pin [expr {$slash + 1}] end]
+      incr unloaded_count
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] in {INPUT INOUT} && $iterm ne $term} {
+        incr loads
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] in {OUTPUT INOUT} && $bterm ne $term} {
+        incr loads
+      }
+    }
+    set wired [expr {[$net getWire] ne "NULL"}]
+    if {$loads == 0 && !$wired} {
+      dict lappend unloaded $owner [string range $pin [expr {$slash + 1}] end]
+      incr unloaded_count
+    } elseif {$wired} {
+      fail "input: $pin drives [$net getName], which has wire but no parasitics"
+    } else {
+      fail "input: $pin drives [$net getName], which has $loads loads but no wire"
+    }
+  }
+  foreach pin [dict get $drivers partial] {
+    set missing [expr {[dict exists $partial_loads $pin] ? [dict get $partial_loads $pin] : {}}]
+    fail "input: $pin is partly annotated, [llength $missing] loads without parasitics: [join $missing { }]"
+  }
+
+  # List the drivers that carry no load and no wire
+  say "drivers with no load and no wire, or left open, counted and listed but not failed: $unloaded_count"
+  dict for {owner pins} $unloaded {
+    say "  $owner: [join [lsort -dictionary $pins] { }]"
   }
 } else {
   estimate_parasitics -placement
@@ -146,6 +229,23 @@ foreach row $rows {
     fail "$scene: $sta_misses slew limit violations in report_check_types"
   }
 }
+
+# List every pin above its limit in the report file only
+# The log keeps the ten worst nets of each kind. A weak net outside those must still be
+# found by name, so the file lists every pin.
+set listed_pins 0
+lappend report_lines "" "every pin above its limit"
+foreach row $rows {
+  lassign $row scene worst worst_pin misses violators sta_misses
+  foreach kind {data clock} {
+    foreach item [lsort -real -decreasing -index 0 [dict get $violators $kind]] {
+      lassign $item slew pin net_name
+      lappend report_lines [format "  %-7s %-5s %7.3f  %s (net %s)" $scene $kind $slew $pin $net_name]
+      incr listed_pins
+    }
+  }
+}
+puts "$listed_pins pins above their limits listed in $report_path"
 
 if {$failures == 0} {
   say "PASS no transition above $data_limit ns on data or $clock_limit ns on the clock network at [join [sta::scenes] {, }]"
