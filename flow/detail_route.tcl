@@ -13,6 +13,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 remove_fillers
 global_route -start_incremental
+set trunk_file $::env(REPORTS)/trunk_nets.txt
+set trunk [dict create]
+foreach name [split [string trim [exec cat $trunk_file]] "\n"] {
+  dict set trunk $name 1
+}
 set split 0
 foreach net [clock_nets] {
   set loads {}
@@ -33,6 +38,16 @@ foreach net [clock_nets] {
     insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins [get_pins $moved] \
       -buffer_name clock_split_$split -net_name clock_split_$split
     puts "split [$net getName]: [llength $moved] loads moved to clock_split_$split"
+
+    # Keep a split trunk net on the trunk rule and in the trunk list
+    if {[dict exists $trunk [$net getName]]} {
+      foreach new_net [get_nets clock_split_${split}*] {
+        if {[catch {assign_ndr -ndr clock_trunk -net [get_full_name $new_net]} message]} {
+          puts "WARNING: trunk rule not assigned to [get_full_name $new_net]: $message"
+        }
+        exec echo [get_full_name $new_net] >> $trunk_file
+      }
+    }
     incr added
     incr split
   }
