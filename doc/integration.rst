@@ -145,9 +145,12 @@ clock insertion delay. Sign-off times the readout outputs with a 20 fF load
 and every other output with 10 fF, and every input driven by
 ``sg13g2_buf_4``.
 
-Every input is captured by a register and every output is driven by a
-register, with no logic between. The asynchronous resets are bounded by a
-maximum delay in the SDC.
+Every output is driven by a register with no logic between, and every input
+is captured by a register with no logic between, except ``rd_rsp_ready``. It
+reaches the enable of the clock gate ahead of the response registers and the
+skid buffer's flag through one gate, because a response register must load in
+the cycle in which you take a response. The asynchronous resets are bounded
+by a maximum delay in the SDC.
 
 Supplies
 --------

@@ -10,9 +10,9 @@ Ports
 
 Every input port is captured by a register of its own clock and every output
 is driven by one, with no logic between. The one exception is
-``rd_rsp_ready``, which selects the load of the response output register
-through one gate, because a beat leaves at the same edge at which it is
-accepted.
+``rd_rsp_ready``, which enables the clock gate of the response output
+registers through one gate, because a beat leaves at the same edge at which
+it is accepted.
 
 .. list-table::
    :header-rows: 1

@@ -523,9 +523,11 @@ Budgets
      - 36 mV on each rail
 
 Every input port is captured by a register of its own clock and every output
-is driven by one, with no logic between. The readout handshake is registered
-on both sides, with a skid buffer at each channel, because 2.327 ns leaves no
-room for logic between a port and its register.
+is driven by one, with no logic between, except ``rd_rsp_ready``, which
+enables the response registers' clock gate and sets the skid flag through one
+gate. The readout handshake is registered on both sides, with a skid buffer at
+each channel, because 2.327 ns leaves no room for logic between a port and its
+register.
 
 Scan
 ----
