@@ -12,9 +12,11 @@ specified in *Lakeside-CIR interface*, and the floorplan and clocking in
 Status
 ------
 
-The block is not signed off yet. No view has been delivered. The views listed
-under Hand-off views come with the routed block, and the figures below are
-the targets and budgets that the block is built to, not measured results.
+The block is not signed off yet, and no release has been tagged. ``make
+handoff`` builds every view listed under Hand-off views from the routed block,
+and the README gives the measured figures of the last full run and what is
+still open. The tables below give the targets and budgets that the block is
+built to.
 
 Pins and edges
 --------------
