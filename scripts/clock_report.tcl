@@ -299,6 +299,36 @@ foreach port $clock_ports {
   }
 }
 
+# Tabulate the readout port registers' own branch against the core_clk registers
+say ""
+set branch_file $::env(REPORTS)/readout_branch.txt
+if {![file exists $branch_file]} {
+  fail "input: $branch_file, the tree stage's list of readout branch registers, does not exist"
+} else {
+  set branch_pins {}
+  foreach name [split [string trim [exec cat $branch_file]] "\n"] {
+    set pin [get_pins -quiet "$name/CLK"]
+    if {[llength $pin] != 1} {
+      fail "readout branch register $name not found"
+      continue
+    }
+    lappend branch_pins $pin
+  }
+  set branch_arrivals [arrivals $branch_pins]
+  say "readout port registers on their branch, late arrival, ns"
+  say [format "%-7s %6s %7s %7s %7s %7s   %s" corner registers min mean max skew "branch - core_clk register mean"]
+  foreach scene [sta::scenes] {
+    if {![dict exists $branch_arrivals core_clk $scene]} {
+      fail "readout branch: no register clock pin reached at $scene"
+      continue
+    }
+    lassign [spread [dict values [dict get $branch_arrivals core_clk $scene]]] count low mean high
+    lassign [spread [dict values [dict get $register_arrivals core_clk $scene]]] all_count all_low all_mean all_high
+    say [format "%-7s %6d %7.3f %7.3f %7.3f %7.3f   %+.3f" $scene $count $low $mean $high \
+      [expr {$high - $low}] [expr {$mean - $all_mean}]]
+  }
+}
+
 # Name the extremes at the slow corner
 say ""
 foreach port $clock_ports {
