@@ -24,10 +24,15 @@ proc load_signoff_corners {} {
 # Read the constraints with the clocks propagated through the built tree
 # The port budgets count from the mean clock arrival that the SDC measures when it is read,
 # so the parasitics are estimated first; a stage that gets better parasitics reads it again.
-proc load_tree_timing {} {
+# Stages that edit the routed netlist or extract skip the estimate, since insert_buffer
+# and the extractor stop on estimated parasitics (EST-0104), and read the SDC again once
+# they have parasitics of their own.
+proc load_tree_timing {{estimate 1}} {
   load_signoff_corners
   set ::clock_tree_built 1
-  estimate_parasitics -placement
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   read_sdc_strict $::env(FUNC_SDC)
 }
 

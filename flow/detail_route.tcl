@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/corners.tcl
 set_thread_count $::env(THREADS)
 read_db [stage_db 5_1_grt]
-load_tree_timing
+load_tree_timing 0
 
 # Split clock nets above the fanout limit
 # The tree builder can leave a root driving more loads than the kit's limit of 8 (the

@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/corners.tcl
 set_thread_count $::env(THREADS)
 read_db [stage_db 5_2_route]
-load_tree_timing
+load_tree_timing 0
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set test_controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_controls

@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/corners.tcl
 set_thread_count $::env(THREADS)
 read_db [stage_db $::env(EXTRACT_FROM)]
-load_tree_timing
+load_tree_timing 0
 
 # Extract in a session of its own
 # extract_parasitics rewrites the router's patches into wires that the detailed router

@@ -4,7 +4,7 @@ source flow/common.tcl
 source flow/corners.tcl
 set_thread_count $::env(THREADS)
 read_db [stage_db $::env(FINISH_FROM)]
-load_tree_timing
+load_tree_timing 0
 
 # Fill metal to the density rules
 if {$::env(DENSITY_FILL)} {
