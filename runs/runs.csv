@@ -8,3 +8,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 006-sram-clock-advance (B),60ccfcc,global route with repair,-0.86,-30.80,-0.017,0,not run,,148238 (with fill cells),delay cells moved onto the SRAM pins; 1061 delay cells (232 at SRAM pins)
 006-sram-clock-advance (E),0b67966,global route with repair,-0.85,-26.02,-0.059,0,not run,,148476 (with fill cells),last SRAM branch buffer kept at the pins; SDC read before parasitics (review R3-2)
 006-sram-clock-advance (F),fd6ddae,clock tree and repair,-0.35,-10.02,-0.021,not run,not run,,62826,SDC read on parasitics; readout branch mean 2.09 ns; rd_ outputs -0.35 ns
+007-closing-pass,7e58fbc,detailed route (ECO stopped),-1.17,,-0.08,0,0 (before ECO),,,clean clone; routed and extracted before the ECO; ECO left 15 to 32 markers and was stopped; no sign-off run

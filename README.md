@@ -17,95 +17,78 @@ readout in the channels. doc/images/placed.png shows the placement alone.
 
 ## Status
 
-The block is **not signed off**. The first full pass is done: scan chains,
-clock trees, routing, GDS and a full `signoff run` in both modes on the
-routed design. It ends in SIGNOFF FAIL with the misses listed below and in
-signoff/pending. Three checks failed only on configuration (structure on a
-stale pending row, sdc on the scan ports' missing budget entry, record on
-the first row of runs/signoff.csv); these are mended and were rerun in a
-recording run that left out DRC. The figures come from the build of commit
-dafff64 (runs/005-first-routed.rst), made from the RTL frozen at 6f35f1e.
+The block is **not signed off**. Two full passes have been made. The first
+(runs/005-first-routed.rst, commit dafff64, RTL frozen at 6f35f1e) ran the
+whole `signoff run` on the routed design and ended in SIGNOFF FAIL; its
+figures are the last signed-off ones. The second (runs/007-closing-pass.rst,
+commit 7e58fbc, with the response clock gate of commit cabb479) was built in
+a fresh clone through detailed routing and extraction; its routed ECO did
+not converge and was stopped, so no sign-off run exists for it yet. The
+figures below name their run.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| sustained sample rate, `bench_msps` >= 998.4 | 998.4 | `signoff run`, dafff64 |
-| 64-lag window while accumulating, `bench_window_cycles` <= 1500 | 713 | same run |
-| coverage, 90 % of lines and branches | 100 % of lines (768 of 768), 99.4 % of branches | same run |
-| mutants: 85 % of 30, 70 % of 20 in control | bars met, 3 survivors (below) | same run |
-| placed setup slack, within 5 % of the period (-0.36 ns) | -0.26 ns, TNS -0.49 ns | runs/004, 7d355aa |
-| setup slack, routed, aged slow corner | -3.44 ns (237 endpoints), open | runs/005, dafff64 |
-| readout output setup, no credit for clock latency | -0.72 ns on 36 `rd_` outputs, open | same run |
-| hold, both modes, four corners | -0.32 ns worst (SRAM inputs), open | same run |
-| SRAM hold by delay cells at the pins | 1,053 delay cells in `func` (228 at SRAM pins), 301 in `shift` | same run |
-| static IR drop within 3 % per rail | 0.18 % VDD, 0.22 % VSS | same run |
-| scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockup latches; shift simulation passes | same run |
-| carrier loop within six cycles | 6 (`make loop-cycles`) | same run |
-| trunk on Metal4 and Metal5 at double width | 98.4 % of trunk wire; 1,232 um off layer, open | same run |
-| transition 0.6 ns data, 0.3 ns clock | clock 0.28 ns; 1,070 data pins over 0.6 ns, open | same run |
-| DRC, LVS | both pass (kit deck, 2,687 s) | same run |
-| power on the workload | 146.06 mW | same run |
+| sustained sample rate, `bench_msps` >= 998.4 | 998.4 | bench in CI, 7e58fbc |
+| 64-lag window while accumulating, `bench_window_cycles` <= 1500 | 712 | bench, runs/007 (helper run on cb3e2e2) |
+| coverage, 90 % of lines and branches | 100 % of lines, 99.4 % of branches | CI dry run, a9e127a |
+| mutants | bars met; survivors: `s4_valid` and `s2_ref_load` reset removal (unobservable, see Open) | CI dry run, a9e127a |
+| setup slack, routed, aged slow corner | -1.17 ns before the ECO (estimate, open); -3.44 ns signed off in runs/005 | runs/007, 7e58fbc |
+| readout outputs, no credit for clock latency | -0.31 ns at the tree stage (open) | runs/007 |
+| hold, both modes, all corners | -0.08 ns routed before the ECO (estimate, open) | runs/007 |
+| SRAM input hold | SRAM clocks 0.55 to 0.79 ns early; 798 delay cells, 131 at SRAM pins (232 with cells alone) | runs/006 and 007 |
+| static IR drop within 3 % per rail | 0.18 % VDD, 0.22 % VSS | runs/005, dafff64 |
+| scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, chains end on flops with a reset | CI dry run, a9e127a |
+| carrier loop within six cycles | 6 (`make loop-cycles`) | runs/005 |
+| trunk on Metal4 and Metal5 at double width | 1,827 um of 132,497 um off layer (open) | runs/005 database, new rule |
+| DRC, LVS | both pass | runs/005 |
+| power on the workload | 146.06 mW | runs/005 |
 
 ### RTL freeze
 
-The RTL is frozen at commit 6f35f1e (the code register copy for each
-column). Later RTL changes need a reason from a report, a review or a failing
-test. At freeze the synthesized netlist has 44,175 cells (43,453 without
-buffers) and 1,530,432 um2 of cell and macro area, of which the eight SRAMs
-take 770,135 um2. At 52 % starting utilization and 3:2 the outline is a die
-of 2233.92 x 1489.32 um (3.327 mm2) with the core 20 um inside it. The first
-known reason for a change is the readout: `rd_rsp_ready` must be registered
-before the response registers so that they can take an early clock.
+The RTL was frozen at commit 6f35f1e. One change has been made since, with a
+reason from a review and a run (doc/design_review.rst, R3-1; runs/006): the
+33 response registers load through a clock gate enabled by `rd_rsp_ready`
+instead of through 33 enables, so that `rd_rsp_ready` reaches one gate
+enable. Behaviour at the ports is unchanged and the bench passes. At freeze
+the netlist has 44,175 cells (43,453 without buffers) and 1,530,432 um2 of
+cell and macro area; the die is 2233.92 x 1489.32 um (3.327 mm2). The
+corrected planned size is 44,200 cells (doc/plan.rst, Size).
 
 ### Closed
-- Specification, plan, review table and integration notes (doc/).
-- Bit-exact reference model and the twelve bench cases generated from it.
-- Full RTL and the self-checking testbench: bench, coverage, mutants,
-  equivalence, RTL match, gate-level simulation, crossings, size and
-  structure pass in `signoff run`.
-- Constraints for `func` and `shift`, aged views derived at build time.
-- Flow under make from synthesis to GDS: lane seeds in their bands, scan
-  stitching by placement, clock trees with a double-width trunk rule, hold
-  repair at three corners and in `shift`, global and detailed routing,
-  antenna repair, fill, final database, DEF, netlist, SPEF and GDS.
-- Placement, macros, grid, routing (no open, short or router marker), DRC,
-  LVS, power and IR drop pass in `signoff run`.
-- Project scripts, each seen to fail on a damaged input: floorplan check,
-  scan report, shift simulation, trunk, transition and clock reports,
-  four-state run, loop cycles, GDS stream.
+- Specification, plan, review tables (DR, R2, S and R3 findings) and
+  integration notes (doc/).
+- Reference model, RTL and the self-checking testbench: bench, coverage,
+  mutants and the function checks pass; the bench checks the held register
+  access, the outputs after a random-start reset, and that the code never
+  changes while the block runs (`make code-hold-fault` shows it stop a bad copy).
+- Flow under make from synthesis to GDS, with read data registers anchored at
+  their DOUT pins, readout port registers at the east edge, chains ending on
+  flops with a reset, SRAM clocks advanced up their branches, a readout clock
+  branch, repair at global route after the SDC is read on parasitics, and a
+  routed ECO stage.
+- Hand-off views (`make handoff`, `make handoff-check`): GDS, LEF, Liberty at
+  four corners, netlist, SPEF, plain SDC, reports; read back on the runs/005
+  database within 1.3 ps of flat timing.
+- CI: function checks beside the flow through global placement and stitching,
+  floorplan and scan checks there, `signoff run --early`; a dry run on a
+  fresh clone passed in 1,428 s at four threads.
 
 ### Open
-- Setup on the routed design misses by 3.44 ns. Hold cells
-  (`sg13g2_dlygate4sd3_1`) sized on the placement estimate drive the SRAM
-  address and data pins with slews up to 2.2 ns once extracted, and the code
-  register's run to a lane's first sum-tree stage misses. Hold misses by up
-  to 0.32 ns at the same pins. `make eco` (flow/eco.tcl) repairs both on the
-  extracted parasitics (setup -0.94 ns and hold met in its estimate), but its
-  detailed routing did not converge (10,438 markers at first, 70 after 13
-  iterations, 106 after 18, when it was stopped), so the final database is
-  taken from routing without it.
-- The `rd_` outputs miss by 0.72 ns. The plan's early clock branch for the
-  readout registers met them with 1.0 ns to spare in a trial, but the
-  response registers also take `rd_rsp_ready` through a gate, and that input
-  then missed by 1.36 ns (doc/design_review.rst, R2-4).
-- One antenna violation (ratio 231.79 against 200) survives three rounds.
-- 1,232 um of trunk wire lies on Metal2 and Metal3 at pin escapes and jogs.
-- The reg_clk root drove 16 loads after the tree; the split in
-  flow/detail_route.tcl left it at 9 in this build and has since been
-  corrected to respect the limit of 8 (not rerun).
-- The final netlist's `scan_out` is unknown after reset in `func`, because
-  six chains end on flops without a reset; the four-state run lists it.
-- `clock_report.tcl` and `transition_report.tcl` find 256 drivers without
-  parasitics in the final SPEF and fail on it.
-- Mutant survivors: the register port's held access reloading every cycle
-  (only a master that breaks the handshake shows it), and two registers left
-  without reset (`s4_valid` in a lane, `s2_ref_load` in control), which no
-  bench run distinguishes from reset.
-- The loop run of the bench drives `core_clk` at 6.0 ns in its second
-  segment, faster than specified, so that the two-cycle pause before a
-  tracked word is needed and checked.
-- The cell count is above the plan's 32,000, mainly in the sum trees.
-- The specification's limit on cells is locked at 64,000 while the plan
-  expects about 32,000; nothing fails under the lock.
+- Setup: lanes 2 and 3 window to first sum-tree stage, because the window
+  clock gates hang on the macro tree behind delay buffers and arrive 0.56 ns
+  late; the carrier loop's detector cycle; the `rd_` outputs, because the
+  registers behind the response clock gate arrive 0.36 ns after the branch
+  target.
+- The routed ECO (flow/eco.tcl) did not converge in runs 005 and 007 (15 to 32
+  markers), and its cause is not found.
+- Trunk wire off Metal4 and Metal5 at pin escapes and local connections;
+  clock skew 0.63 ns on core_clk.
+- The full sign-off, four-state, transition and trunk reports of run 007.
+- Mutants `s4_valid` and `s2_ref_load` reset removal survive: each register
+  reloads every cycle from a reset register while the clock runs in reset, so
+  no legal test shows them.
+- Issue: the specification's cell limit is locked at 64,000 against a planned
+  32,000; nothing fails under it.
 
 ## Tools
 
@@ -127,7 +110,8 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 | `make trunk-report transition-report clock-report` | trunk wire, transitions, insertion and skew on the final database |
 | `make fourstate loop-cycles` | the four-state Icarus run and the loop's six cycles |
 | `make feed-points` | regenerates signoff/cir.power.toml, the supply feed points |
-| `make ci` | the test command: sign-off's function checks and coverage, the model's tests, the flow through placement, the scan report and `signoff run --early` |
+| `make ci` | the test command: sign-off's function checks, the model's tests and the code-hold fault run, beside the flow through global placement and stitching with the floorplan and scan checks and `signoff run --early` |
+| `make handoff handoff-check` | the hand-off views in build/cir/handoff and their readback |
 | `signoff run signoff/cir.toml --only bench` | the twelve bench runs |
 | `python3 tests/gen_cases.py` | regenerates the bench cases from the model |
 
