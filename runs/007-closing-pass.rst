@@ -116,9 +116,11 @@ The worst paths at global route and after routing are
 
 Not run on this build: the ECO to completion, the final database, GDS, the
 full ``signoff run`` and the project scripts. A finish from the routed
-database without the ECO and a partial sign-off (no DRC, LVS or function
-checks) were started at 10:35 and had not ended when this record was
-written.
+database without the ECO (``FINISH_FROM=5_2_route`` on make's command line)
+was started at 10:35 and stopped at once: ``FINISH_FROM`` is one of the
+back-end settings whose hash the tree stage depends on, so make began to
+rebuild from the tree. Choosing the finish source should not rebuild the
+tree; that setting belongs in its own hash.
 
 Next steps, each from the cause above: move the window gates and the lane 4
 SRAM pin up their branches by the same shortening as the SRAMs, with the
