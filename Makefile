@@ -74,6 +74,8 @@ export GRT_REPAIR ?= 1
 export ANTENNA_DIODE ?= sg13g2_antennanp
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export FINISH_FROM ?= 6_1_eco
+# Bound on the routed ECO's detailed-route iterations (flow/eco.tcl)
+export ECO_ROUTE_ITERATIONS ?= 40
 export DENSITY_FILL ?= 1
 # Metal fill leaves TopMetal2 to the chip (mk/gds.mk derives these rules from the platform's)
 export METAL_FILL_RULES ?= $(BUILD)/fill_rules.json
@@ -82,7 +84,7 @@ BACKEND_SETTINGS := UNAGED_LIBS MIN_CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_
                     CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_DELAY_BUFFER_DERATE HOLD_MARGIN_NS SRAM_CLOCK_ADVANCE_NS SRAM_HOLD_AT_PINS \
                     READOUT_CLOCK_INSERTION_NS TRUNK_MIN_WIDTH \
                     TRUNK_MIN_SPACING ROUTING_ADJUSTMENTS GRT_REPAIR ANTENNA_DIODE FILL_CELLS \
-                    FINISH_FROM DENSITY_FILL METAL_FILL_RULES RCX_RULES
+                    ECO_ROUTE_ITERATIONS DENSITY_FILL METAL_FILL_RULES RCX_RULES
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PY := openroad -no_init -no_splash -threads $(THREADS) -python -exit
@@ -123,6 +125,13 @@ $(HASH)/views.sha: $(BUILD)/views.done FORCE
 $(HASH)/backend_settings.sha: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(foreach v,$(BACKEND_SETTINGS),'$(v)=$($(v))') > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# FINISH_FROM is hashed for the finish alone, so that finishing from an earlier stage
+# does not rerun the stages before it
+$(HASH)/finish_settings.sha: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' 'FINISH_FROM=$(FINISH_FROM)' > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 .PHONY: FORCE
@@ -256,7 +265,7 @@ eco: $(BUILD)/6_1_eco.odb
 
 # Final database, DEF, netlist and parasitics
 $(BUILD)/final.odb: $(call hash,$(BUILD)/$(FINISH_FROM).odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/finish.tcl) \
-                    $(METAL_FILL_RULES) \
+                    $(METAL_FILL_RULES) $(HASH)/finish_settings.sha \
                     $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
 	$(call timed,finish,$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log)
 

@@ -47,6 +47,20 @@ global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 5
+
+# Legalize new and resized cells with one free site on each side. In run 007 they were
+# packed against held cells, and the router then traded 14 to 33 markers on Metal1, Via1
+# and Metal2 among their pins for two hours without converging.
+set padded {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend padded $inst
+  }
+}
+if {[llength $padded] > 0} {
+  set_placement_padding -instances $padded -left 1 -right 1
+}
 detailed_placement
 foreach inst $held {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -86,12 +100,12 @@ puts "eco: $new_cells new cells, $changed_cells resized or moved, [dict size $ch
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_1_congestion.rpt
 
 # Route the changed nets and fill the rows again
-# With nothing changed the routed wires stand as they are.
-# A second pass takes up markers that the first left, and any still left are reported
+# With nothing changed the routed wires stand as they are. The router's passes are
+# bounded (ECO_ROUTE_ITERATIONS), so the stage ends; markers still left are reported
 # here and fail sign-off's routing check.
 proc drc_markers {report} {
   if {![file exists $report]} {
-    return 0
+    return "unknown (no marker report written)"
   }
   set stream [open $report]
   set count [regexp -all -line {^\s*violation type} [read $stream]]
@@ -101,18 +115,10 @@ proc drc_markers {report} {
 if {$new_cells + $changed_cells > 0} {
   set drc_report $::env(REPORTS)/6_1_eco_drc.rpt
   detailed_route \
-    -droute_end_iter 64 \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
     -output_drc $drc_report \
     -verbose 1
-  set markers [drc_markers $drc_report]
-  puts "eco: $markers routing markers after the first pass"
-  if {$markers > 0} {
-    detailed_route \
-      -droute_end_iter 64 \
-      -output_drc $drc_report \
-      -verbose 1
-    puts "eco: [drc_markers $drc_report] routing markers after the second pass"
-  }
+  puts "eco: [drc_markers $drc_report] routing markers after $::env(ECO_ROUTE_ITERATIONS) iterations"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
