@@ -55,7 +55,7 @@ set padded {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend padded $inst
+    lappend padded [sta::find_instance $name]
   }
 }
 if {[llength $padded] > 0} {
