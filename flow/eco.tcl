@@ -48,13 +48,18 @@ repair_design -slew_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 5
 
-# Legalize new and resized cells with one free site on each side. In run 007 they were
-# packed against held cells, and the router then traded 14 to 33 markers on Metal1, Via1
-# and Metal2 among their pins for two hours without converging.
+# Legalize new and resized cells with one free site on each side. A resized cell keeps
+# the LOCKED status it was given above, so it is freed here: in runs 005 and 007 the
+# legalizer left resized cells overlapping their neighbours (77 overlaps in the
+# c0275b3 run, seen by check_placement), and the router then traded 14 to 33 shorts on
+# Metal1, Via1 and Metal2 among them without converging.
 set padded {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
     lappend padded [sta::find_instance $name]
   }
 }
@@ -62,6 +67,7 @@ if {[llength $padded] > 0} {
   set_placement_padding -instances $padded -left 1 -right 1
 }
 detailed_placement
+check_placement -verbose
 foreach inst $held {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
