@@ -102,7 +102,24 @@ foreach net [dict values $changed_nets] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $new_cells new cells, $changed_cells resized or moved, [dict size $changed_nets] nets rerouted"
+# Route the clock nets on the trunk rule again whole, on their kept guides. Left routed,
+# the router patched 157 of them round the ECO's cells and left 144 clock nets open
+# (signoff routing and lvs on the 2732bd2 ECO; the routed database before it has none).
+set trunk_nets 0
+if {$new_cells + $changed_cells > 0} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial]} {
+      if {![dict exists $changed_nets [$net getName]]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        incr trunk_nets
+      }
+    }
+  }
+}
+puts "eco: $new_cells new cells, $changed_cells resized or moved, [dict size $changed_nets] nets rerouted, $trunk_nets more on the trunk rule"
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_1_congestion.rpt
 
 # Route the changed nets and fill the rows again
