@@ -9,3 +9,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 006-sram-clock-advance (E),0b67966,global route with repair,-0.85,-26.02,-0.059,0,not run,,148476 (with fill cells),last SRAM branch buffer kept at the pins; SDC read before parasitics (review R3-2)
 006-sram-clock-advance (F),fd6ddae,clock tree and repair,-0.35,-10.02,-0.021,not run,not run,,62826,SDC read on parasitics; readout branch mean 2.09 ns; rd_ outputs -0.35 ns
 007-closing-pass,7e58fbc,detailed route (ECO stopped),-1.17,,-0.08,0,0 (before ECO),,,clean clone; routed and extracted before the ECO; ECO left 15 to 32 markers and was stopped; no sign-off run
+008-eco-cause (A),c0275b3,routed ECO,,,,,15 markers,,,resized cells stayed LOCKED; check_placement found 77 overlaps; stopped
+008-eco-cause (B),2732bd2,signoff (ECO),-1.41,-35.68,-0.039,,0 markers; 144 clock nets open,,,ECO converged; router patched trunk-rule clock nets into opens
+008-eco-cause (D),2732bd2,signoff (no ECO),-1.70,-44.83,-0.001,,DRC pass; routing and LVS pass,1109000,,run 007 routed design finished as it is; SIGNOFF FAIL; output hold rd_img_sel -0.089
+008-eco-cause (C),3cc2564,signoff (ECO),-1.75,-44.08,met,,0 markers; routing and parasitics pass,,,trunk-rule clock nets routed again whole; 10 antenna nets; rd_ output setup -0.34

@@ -17,30 +17,37 @@ readout in the channels. doc/images/placed.png shows the placement alone.
 
 ## Status
 
-The block is **not signed off**. Two full passes have been made. The first
-(runs/005-first-routed.rst, commit dafff64, RTL frozen at 6f35f1e) ran the
-whole `signoff run` on the routed design and ended in SIGNOFF FAIL; its
-figures are the last signed-off ones. The second (runs/007-closing-pass.rst,
-commit 7e58fbc, with the response clock gate of commit cabb479) was built in
-a fresh clone through detailed routing and extraction; its routed ECO did
-not converge and was stopped, so no sign-off run exists for it yet. The
-figures below name their run.
+The block is **not signed off**, and release 1.0 has not been made. Three
+passes have been routed and signed off in part or in full:
+
+- runs/005-first-routed.rst (commit dafff64): the first full `signoff run`,
+  SIGNOFF FAIL, setup -3.44 ns.
+- runs/007-closing-pass.rst (commit 7e58fbc): a fresh clone through detailed
+  routing and extraction; its routed ECO did not converge.
+- runs/008-eco-cause.rst (commits 2732bd2 and 3cc2564): the ECO's cause found
+  and fixed, and the full `signoff run` on run 007's routed design without
+  the ECO (D) and with it (C). These are the current figures. They are
+  **not** from a clean-checkout `make signoff`: the stages through extraction
+  were run 007's, and make was kept from rebuilding them by setting one hash
+  file's date back (stated in the record).
 
 | target (specification) | measured | run, commit |
 |---|---|---|
 | sustained sample rate, `bench_msps` >= 998.4 | 998.4 | bench in CI, 7e58fbc |
 | 64-lag window while accumulating, `bench_window_cycles` <= 1500 | 712 | bench, runs/007 (helper run on cb3e2e2) |
 | coverage, 90 % of lines and branches | 100 % of lines, 99.4 % of branches | CI dry run, a9e127a |
-| mutants | bars met; survivors: `s4_valid` and `s2_ref_load` reset removal (unobservable, see Open) | CI dry run, a9e127a |
-| setup slack, routed, aged slow corner | -1.17 ns before the ECO (estimate, open); -3.44 ns signed off in runs/005 | runs/007, 7e58fbc |
-| readout outputs, no credit for clock latency | -0.31 ns at the tree stage (open) | runs/007 |
-| hold, both modes, all corners | -0.08 ns routed before the ECO (estimate, open) | runs/007 |
-| SRAM input hold | SRAM clocks 0.55 to 0.79 ns early; 798 delay cells, 131 at SRAM pins (232 with cells alone) | runs/006 and 007 |
-| static IR drop within 3 % per rail | 0.18 % VDD, 0.22 % VSS | runs/005, dafff64 |
+| mutants | bars met; survivors: `s4_valid` and `s2_ref_load` reset removal (unobservable, see Open) | signoff, runs/008 |
+| setup slack, aged slow corner | -1.70 ns without the ECO, -1.75 ns with it (open) | signoff, runs/008 D and C |
+| readout outputs, no credit for clock latency | setup -0.056 ns without the ECO, -0.34 ns with it; `rd_img_sel` hold -0.089 / -0.099 ns (open) | signoff, runs/008 D and C |
+| hold, both modes, all corners | -0.001 ns without the ECO (one SRAM input); met with it | signoff, runs/008 D and C |
+| SRAM input hold | SRAM clocks 0.55 to 0.79 ns early; 798 delay cells, 131 at SRAM pins | runs/006 and 007 |
+| static IR drop within 3 % per rail | passes | signoff, runs/008 |
 | scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, chains end on flops with a reset | CI dry run, a9e127a |
 | carrier loop within six cycles | 6 (`make loop-cycles`) | runs/005 |
-| trunk on Metal4 and Metal5 at double width | 1,827 um of 132,497 um off layer (open) | runs/005 database, new rule |
-| DRC, LVS | both pass | runs/005 |
+| trunk on Metal4 and Metal5 at double width | 1,827 um of 132,497 um off layer (open) | runs/005 database |
+| routing, LVS, parasitics | pass without the ECO and with the fixed ECO | signoff, runs/008 D and C |
+| antenna | none without the ECO; 10 nets after the ECO's rerouting (open) | signoff, runs/008 D and C |
+| DRC | see runs/008 | runs/008 |
 | power on the workload | 146.06 mW | runs/005 |
 
 ### RTL freeze
@@ -74,16 +81,25 @@ corrected planned size is 44,200 cells (doc/plan.rst, Size).
   fresh clone passed in 1,428 s at four threads.
 
 ### Open
-- Setup: lanes 2 and 3 window to first sum-tree stage, because the window
-  clock gates hang on the macro tree behind delay buffers and arrive 0.56 ns
-  late; the carrier loop's detector cycle; the `rd_` outputs, because the
-  registers behind the response clock gate arrive 0.36 ns after the branch
-  target.
-- The routed ECO (flow/eco.tcl) did not converge in runs 005 and 007 (15 to 32
-  markers), and its cause is not found.
+- Setup (-1.70 ns): lanes 2 and 3 window to first sum-tree stage, because
+  the window clock gates hang on the macro tree behind delay buffers and
+  arrive late; the carrier loop's detector cycle. The ECO's own report read
+  -0.22 ns where sign-off read -1.75 ns on the same database; that gap is
+  not explained yet.
+- Readout: `rd_` output setup, because the registers behind the response
+  clock gate arrive after the branch target; `rd_img_sel` output hold, because
+  it is driven straight from `u_control.image_sel` on the core tree.
+- Slew: 445 data pins over 0.6 ns without the ECO (113 with it).
+- The ECO has no antenna round: its rerouting leaves 10 antenna nets.
+- The ECO now converges (runs/008): resized cells had stayed locked and
+  overlapped their neighbours, and the router patched trunk-rule clock nets
+  into opens. Both are fixed in flow/eco.tcl.
+- No clean-checkout `make signoff` of the current commit; no release run and
+  no `v1.0` tag. The project scripts and hand-off views were not rerun on the
+  runs/008 databases except as that record states.
 - Trunk wire off Metal4 and Metal5 at pin escapes and local connections;
-  clock skew 0.63 ns on core_clk.
-- The full sign-off, four-state, transition and trunk reports of run 007.
+  clock skew 0.63 ns on core_clk (runs/005).
+- Four-state run on a final netlist with the new chain ends not made.
 - Mutants `s4_valid` and `s2_ref_load` reset removal survive: each register
   reloads every cycle from a reset register while the clock runs in reset, so
   no legal test shows them.
