@@ -360,7 +360,7 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds
 	exit $$status
 
 signoff-scripts:
-	$(MAKE) -k $(SIGNOFF_SCRIPTS) NETLIST=$(BUILD)/final.v
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) FOURSTATE_NETLIST=$(BUILD)/final.v
 
 .PHONY: clean
 clean:

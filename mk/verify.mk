@@ -1,21 +1,25 @@
 # Four-state and carrier loop checks in Icarus Verilog
 
 VERIFY_OUT ?= build/verify
+# The netlist that the four-state run reads: the synthesized one by default, the final
+# one from make signoff. It has a name of its own: overriding NETLIST would make the
+# flow's stages depend on their own output (make drops the loop and the hash rule fails).
+FOURSTATE_NETLIST ?= $(NETLIST)
 
 .PHONY: fourstate fourstate-fault loop-cycles loop-cycles-fault
 
 # Simulate the RTL and the synthesized netlist with every register unknown at power-up
-fourstate: $(NETLIST)
+fourstate: $(FOURSTATE_NETLIST)
 	python3 scripts/fourstate.py --out $(VERIFY_OUT)/fourstate_rtl
-	python3 scripts/fourstate.py --netlist $(NETLIST) --out $(VERIFY_OUT)/fourstate_netlist
+	python3 scripts/fourstate.py --netlist $(FOURSTATE_NETLIST) --out $(VERIFY_OUT)/fourstate_netlist
 
 # Remove one output register's reset in a copy of each: the check must fail on both
-fourstate-fault: $(NETLIST)
+fourstate-fault: $(FOURSTATE_NETLIST)
 	if python3 scripts/fourstate.py --fault --out $(VERIFY_OUT)/fourstate_rtl_fault; then \
 	  echo "FAIL: fourstate.py passed the RTL with a reset removed"; exit 1; \
 	fi
 	echo "PASS: fourstate.py rejected the RTL with a reset removed"
-	if python3 scripts/fourstate.py --netlist $(NETLIST) --fault --out $(VERIFY_OUT)/fourstate_netlist_fault; then \
+	if python3 scripts/fourstate.py --netlist $(FOURSTATE_NETLIST) --fault --out $(VERIFY_OUT)/fourstate_netlist_fault; then \
 	  echo "FAIL: fourstate.py passed the netlist with a reset removed"; exit 1; \
 	fi
 	echo "PASS: fourstate.py rejected the netlist with a reset removed"
