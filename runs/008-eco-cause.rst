@@ -118,7 +118,7 @@ unless named.
    * - routing, lvs, parasitics
      - fail: 144 clock nets open, 277 minimum-area markers on them
      - pass
-     - routing and parasitics pass; lvs C_LVS
+     - routing, parasitics and lvs pass
    * - antenna
      - open (violations under the pending row)
      - pass; the pending row is then unused

@@ -47,7 +47,7 @@ passes have been routed and signed off in part or in full:
 | trunk on Metal4 and Metal5 at double width | 1,827 um of 132,497 um off layer (open) | runs/005 database |
 | routing, LVS, parasitics | pass without the ECO and with the fixed ECO | signoff, runs/008 D and C |
 | antenna | none without the ECO; 10 nets after the ECO's rerouting (open) | signoff, runs/008 D and C |
-| DRC | see runs/008 | runs/008 |
+| DRC | passes without the ECO; with it, see runs/008 | signoff, runs/008 D |
 | power on the workload | 146.06 mW | runs/005 |
 
 ### RTL freeze
