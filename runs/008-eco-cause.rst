@@ -183,3 +183,30 @@ Layout picture
 --------------
 
 doc/images/routed.png is drawn by flow/picture.py from C's final.def.
+
+Project scripts on D
+--------------------
+
+``make -k signoff-scripts`` on D's final database, after commit 5e66aab (the
+scripts' first call from ``make signoff`` overrode ``NETLIST`` with the final
+netlist, which made the flow's stages depend on their own output; the hash
+rule failed at once, and the four-state run now has ``FOURSTATE_NETLIST``).
+
+- check-floorplan, scan-report, scan-shift: pass; each fault target rejects
+  its damaged input.
+- trunk-report: **fail**, 1,713.7 um of 134,974 um of trunk wire off Metal4
+  and Metal5 in 157 nets (859.8 um pin escapes, 613.8 um local connections,
+  240.2 um jogs away from pins). Fault targets pass.
+- transition-report: **fail**, 233 data pins above 0.6 ns at the aged slow
+  corner (worst 0.942 ns at ``u_control.s1_m[2]``), 140 unaged. Fault
+  targets pass.
+- clock-report: pass. core_clk at the aged slow corner: 7,164 registers,
+  1.103 to 2.341 ns, mean 1.873, skew 1.238 ns; the 16 SRAM clock pins 1.008
+  to 1.757 ns, mean 0.639 ns before the register mean. Readout branch: 50
+  registers, 1.103 to 1.777 ns, mean 1.555 ns (fast 0.641, unaged 1.451).
+  adc_clk 0.619 to 0.692 ns; reg_clk 0.545 to 0.565 ns.
+- fourstate: pass on the RTL and on D's final netlist (no unknown control
+  output, ``scan_out`` included, after reset release); the fault copies fail
+  as they should. Not run on C's netlist.
+- loop-cycles: pass (6 cycles); code-hold-fault: pass.
+- handoff, handoff-check: see below.
