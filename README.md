@@ -44,7 +44,8 @@ passes have been routed and signed off in part or in full:
 | static IR drop within 3 % per rail | passes | signoff, runs/008 |
 | scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, chains end on flops with a reset | CI dry run, a9e127a |
 | carrier loop within six cycles | 6 (`make loop-cycles`) | runs/005 |
-| trunk on Metal4 and Metal5 at double width | 1,827 um of 132,497 um off layer (open) | runs/005 database |
+| trunk on Metal4 and Metal5 at double width | 1,713.7 um of 134,974 um off layer (open) | trunk report, runs/008 D |
+| four-state, final netlist | passes, `scan_out` included | fourstate, runs/008 D |
 | routing, LVS, parasitics | pass without the ECO and with the fixed ECO | signoff, runs/008 D and C |
 | antenna | none without the ECO; 10 nets after the ECO's rerouting (open) | signoff, runs/008 D and C |
 | DRC | passes without the ECO; with it, see runs/008 | signoff, runs/008 D |
@@ -97,9 +98,10 @@ corrected planned size is 44,200 cells (doc/plan.rst, Size).
 - No clean-checkout `make signoff` of the current commit; no release run and
   no `v1.0` tag. The project scripts and hand-off views were not rerun on the
   runs/008 databases except as that record states.
-- Trunk wire off Metal4 and Metal5 at pin escapes and local connections;
-  clock skew 0.63 ns on core_clk (runs/005).
-- Four-state run on a final netlist with the new chain ends not made.
+- Trunk wire off Metal4 and Metal5 at pin escapes and local connections
+  (1,713.7 um in 157 nets); core_clk skew 1.24 ns at the aged slow corner,
+  from the late window-gate branches to the early readout branch (runs/008 D).
+- 233 data pins above 0.6 ns in the transition report (runs/008 D).
 - Mutants `s4_valid` and `s2_ref_load` reset removal survive: each register
   reloads every cycle from a reset register while the clock runs in reset, so
   no legal test shows them.
