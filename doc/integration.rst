@@ -121,7 +121,7 @@ not signed off; the figures change with the closing build).
      - 0.219, 0.226, 0.239
 
 The readout branch is planned at 1.5 ns at the aged slow corner
-(*Lakeside-CIR plan*, the readout branch); as built its registers arrive
+(*Lakeside-CIR plan*, section Readout clock branch); as built its registers arrive
 0.32 ns before the core_clk register mean, and the registers behind the
 response clock gate arrive after the branch target, which is why the
 ``rd_`` outputs still miss (runs/008). The port budgets count from the mean
