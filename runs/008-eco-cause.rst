@@ -126,7 +126,7 @@ unless named.
    * - drc
      - not finished (stopped for attempt C)
      - pass (2,656 s)
-     - C_DRCV
+     - not finished when this record was written
 
 Sign-off summary of D: ``SIGNOFF FAIL cir (not signed off): 24 passed;
 failed: antenna, slack, clocks, record; open: electrical``. Its antenna
@@ -209,4 +209,13 @@ rule failed at once, and the four-state run now has ``FOURSTATE_NETLIST``).
   output, ``scan_out`` included, after reset release); the fault copies fail
   as they should. Not run on C's netlist.
 - loop-cycles: pass (6 cycles); code-hold-fault: pass.
-- handoff, handoff-check: see below.
+- handoff and handoff-check: pass, with their fault targets. Read back on D,
+  the Liberty models match flat timing within 2 ps. Worst clock-to-output is
+  at ``rd_rsp_data[9]``: aged slow, model 2.0622 ns against flat 2.0641 ns;
+  fast, 0.8932 against 0.8950. Worst input setup is at ``rd_rsp_ready``: aged
+  slow, 0.3830 against 0.3830 (build/cir/handoff/readback.txt).
+- ``make -k`` ended with trunk-report and transition-report failed, and every
+  other target passed.
+
+C's DRC was still running at 17:41, when this record was written. Its result
+is not recorded here.
