@@ -76,6 +76,8 @@ export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export FINISH_FROM ?= 6_1_eco
 # Bound on the routed ECO's detailed-route iterations (flow/eco.tcl)
 export ECO_ROUTE_ITERATIONS ?= 40
+# Delay cell ahead of an output buffer where the ECO's hold repair leaves an output port
+export OUTPUT_HOLD_CELL ?= sg13g2_dlygate4sd1_1
 export DENSITY_FILL ?= 1
 # Metal fill leaves TopMetal2 to the chip (mk/gds.mk derives these rules from the platform's)
 export METAL_FILL_RULES ?= $(BUILD)/fill_rules.json
@@ -84,7 +86,7 @@ BACKEND_SETTINGS := UNAGED_LIBS MIN_CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_
                     CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_DELAY_BUFFER_DERATE HOLD_MARGIN_NS SRAM_CLOCK_ADVANCE_NS SRAM_HOLD_AT_PINS \
                     READOUT_CLOCK_INSERTION_NS TRUNK_MIN_WIDTH \
                     TRUNK_MIN_SPACING ROUTING_ADJUSTMENTS GRT_REPAIR ANTENNA_DIODE FILL_CELLS \
-                    ECO_ROUTE_ITERATIONS DENSITY_FILL METAL_FILL_RULES RCX_RULES
+                    ECO_ROUTE_ITERATIONS OUTPUT_HOLD_CELL DENSITY_FILL METAL_FILL_RULES RCX_RULES
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PY := openroad -no_init -no_splash -threads $(THREADS) -python -exit

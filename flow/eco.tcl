@@ -48,6 +48,43 @@ repair_design -slew_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 5
 
+# Delay the outputs that hold repair left
+# Hold repair left rd_img_sel at -0.084 ns at the fast corner (RSZ-0064, runs/008), since its
+# register also feeds the core. A delay cell ahead of the output buffer adds 0.10 ns there
+# and takes 0.24 ns of the output's setup slack, so cells are added while setup stays met.
+set output_delays 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set port [get_ports [$bterm getName]]
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] findMTerm A] eq "NULL"} {
+    continue
+  }
+  set added 0
+  while {[get_property $port slack_min] < $::env(HOLD_MARGIN_NS) && $added < 3} {
+    set setup_before [get_property $port slack_max]
+    if {$setup_before < $::env(SETUP_MARGIN_NS) + 0.3} {
+      puts "WARNING: [$bterm getName] hold [get_property $port slack_min] left, setup $setup_before too small for a delay cell"
+      break
+    }
+    set name hold_output_$output_delays
+    insert_buffer -buffer_cell $::env(OUTPUT_HOLD_CELL) -load_pins [get_pins [$driver getName]/A] \
+      -buffer_name $name -net_name $name
+    incr added
+    incr output_delays
+  }
+  if {$added > 0} {
+    puts "[$bterm getName]: $added delay cells, hold [get_property $port slack_min], setup [get_property $port slack_max]"
+  }
+}
+
 # Legalize new and resized cells with one free site on each side. A resized cell keeps
 # the LOCKED status it was given above, so it is freed here: in runs 005 and 007 the
 # legalizer left resized cells overlapping their neighbours (77 overlaps in the
@@ -142,6 +179,24 @@ if {$new_cells + $changed_cells > 0} {
     -output_drc $drc_report \
     -verbose 1
   puts "eco: [drc_markers $drc_report] routing markers after $::env(ECO_ROUTE_ITERATIONS) iterations"
+
+  # Repair antennas on the rerouted nets
+  # The rerouted wires of runs/008 C left 10 nets over the antenna ratio.
+  check_antennas -report_file $::env(REPORTS)/6_1_antennas.rpt
+  for {set round 1} {$round <= 3} {incr round} {
+    set violations [ant::antenna_violation_count]
+    puts "eco: antenna violations $violations before round $round"
+    if {$violations == 0} {
+      break
+    }
+    repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin 10
+    detailed_route \
+      -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+      -output_drc $drc_report \
+      -verbose 1
+    puts "eco: [drc_markers $drc_report] routing markers after antenna round $round"
+    check_antennas -report_file $::env(REPORTS)/6_1_antennas.rpt
+  }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
