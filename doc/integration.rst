@@ -319,7 +319,9 @@ if any of its inputs has changed.
    * - ``cir.v``
      - Netlist with the scan chains stitched, without fill cells
    * - ``cir.spef``
-     - Parasitics extracted from the final layout
+     - Parasitics extracted from the final layout at nominal RC (typical corner)
+   * - ``cir_max.spef``, ``cir_min.spef``
+     - The same with the capacitance scaled by 1.12 (slow corners) and 0.88 (fast corner)
    * - ``cir_func.sdc``, ``cir_shift.sdc``
      - Constraints of modes ``func`` and ``shift`` as plain commands
    * - ``reports/``
@@ -351,7 +353,7 @@ Timing models
 Each model is written by OpenROAD's ``write_timing_model`` in a session that
 loads only the views of its corner, because with several corners loaded the
 tool gives the fast model the slow delays. The session reads the final database with
-``cir.spef`` and the ``func`` constraints of ``cir_func.sdc`` without driving
+its corner's SPEF and the ``func`` constraints of ``cir_func.sdc`` without driving
 cells and port delays. A driving cell on the clock port would add its delay to
 every arc, and the tool sets its own port delays.
 
@@ -364,8 +366,13 @@ constraints. Apply your derates and uncertainty to the block at the chip level.
 and uncertainty add at each corner. ``VDD`` and ``VSS`` appear in the models as
 inputs without timing, as the tool writes them.
 
-The platform's extraction rules hold one corner, so ``cir.spef`` is the only
-SPEF and every model is made with it.
+The platform's extraction rules hold one corner, nominal RC. The block is
+signed off with the extracted capacitance scaled by 1.12 at the slow corners
+and by 0.88 at the fast corner, so ``cir_max.spef`` and ``cir_min.spef`` carry
+those factors in their unit line, and each model is made with its corner's
+SPEF: the aged and unaged slow models with ``cir_max.spef``, the typical model
+with ``cir.spef`` and the fast model with ``cir_min.spef``. The plain
+constraints are written at the aged slow corner on ``cir_max.spef``.
 
 Constraints
 ~~~~~~~~~~~
@@ -418,7 +425,7 @@ Readback
   clock propagated: clock to output at ``rd_rsp_data``, ``rd_rsp_valid`` and
   ``rd_req_ready``, and setup at ``rd_req_valid``, ``rd_req_addr`` and
   ``rd_rsp_ready``. The same figures are taken on the final database with
-  ``cir.spef``, once without the derates and uncertainty and once with them.
+  the corner's SPEF, once without the derates and uncertainty and once with them.
   The check fails where the model and the flat figure without them differ by
   more than 10 ps, or where a driver with a load has no parasitics.
 - ``cir.gds`` and ``cir.v`` must be the final database's own.

@@ -14,7 +14,20 @@ corner_libs_slow_1p08V_125C = $(UNAGED_LIBS)
 corner_libs_typ_1p20V_25C = $(TYPICAL_LIBS)
 corner_libs_fast_1p32V_m40C = $(FAST_LIBS)
 
+# Parasitics of each corner
+# Sign-off times the slow corners on the extracted capacitance times 1.12 and the fast one
+# on 0.88, the maximum and minimum RC of the kit's nominal extraction rules, so the
+# hand-off carries a SPEF for each and every corner's model and flat timing reads its own.
+RC_SCALE_max := 1.12
+RC_SCALE_min := 0.88
+corner_spef_aged15y_slow_1p08V_125C = $(HANDOFF)/cir_max.spef
+corner_spef_slow_1p08V_125C = $(HANDOFF)/cir_max.spef
+corner_spef_typ_1p20V_25C = $(HANDOFF)/cir.spef
+corner_spef_fast_1p32V_m40C = $(HANDOFF)/cir_min.spef
+HANDOFF_SPEFS := $(HANDOFF)/cir.spef $(HANDOFF)/cir_max.spef $(HANDOFF)/cir_min.spef
+
 HANDOFF_VIEWS := $(HANDOFF)/cir.gds $(HANDOFF)/cir.lef $(HANDOFF)/cir.v $(HANDOFF)/cir.spef \
+                 $(HANDOFF)/cir_max.spef $(HANDOFF)/cir_min.spef \
                  $(HANDOFF)/cir_func.sdc $(HANDOFF)/cir_shift.sdc \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/cir_$(corner).lib) \
                  $(foreach report,$(HANDOFF_REPORTS),$(HANDOFF)/reports/$(report).txt) \
@@ -46,16 +59,22 @@ $(HANDOFF)/cir.spef: $(call hash,$(BUILD)/final.odb flow/handoff_extract.tcl) $(
 	@mkdir -p $(@D) $(LOGS)
 	HANDOFF_SPEF=$@ $(OPENROAD) flow/handoff_extract.tcl 2>&1 | tee $(LOGS)/handoff_extract.log
 
+# Scale the nominal parasitics to the maximum and minimum RC
+$(HANDOFF)/cir_max.spef $(HANDOFF)/cir_min.spef: $(HANDOFF)/cir_%.spef: $(HANDOFF)/cir.spef
+	grep -q '^\*C_UNIT 1 PF$$' $<
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(RC_SCALE_$*) PF/' $< > $@
+	grep -q '^\*C_UNIT $(RC_SCALE_$*) PF$$' $@
+
 # Write each mode's constraints as read at the aged slow corner
 HANDOFF_SDC_INPUTS := $(call hash,$(BUILD)/final.odb flow/common.tcl flow/handoff_sdc.tcl) \
-                      $(HANDOFF)/cir.spef $(HASH)/views.sha
+                      $(HANDOFF)/cir_max.spef $(HASH)/views.sha
 
 $(HANDOFF)/cir_func.sdc: $(call hash,$(FUNC_SDC)) $(HANDOFF_SDC_INPUTS)
-	LIBS='$(corner_libs_aged15y_slow_1p08V_125C)' MODE_SDC=$(FUNC_SDC) PLAIN_SDC=$@ HANDOFF_SPEF=$(HANDOFF)/cir.spef \
+	LIBS='$(corner_libs_aged15y_slow_1p08V_125C)' MODE_SDC=$(FUNC_SDC) PLAIN_SDC=$@ HANDOFF_SPEF=$(HANDOFF)/cir_max.spef \
 	  $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc_func.log
 
 $(HANDOFF)/cir_shift.sdc: $(call hash,$(SHIFT_SDC)) $(HANDOFF_SDC_INPUTS)
-	LIBS='$(corner_libs_aged15y_slow_1p08V_125C)' MODE_SDC=$(SHIFT_SDC) PLAIN_SDC=$@ HANDOFF_SPEF=$(HANDOFF)/cir.spef \
+	LIBS='$(corner_libs_aged15y_slow_1p08V_125C)' MODE_SDC=$(SHIFT_SDC) PLAIN_SDC=$@ HANDOFF_SPEF=$(HANDOFF)/cir_max.spef \
 	  $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc_shift.log
 
 # Drop the driving cells and port delays for the models
@@ -66,9 +85,9 @@ $(HANDOFF_WORK)/func_model.sdc: $(HANDOFF)/cir_func.sdc
 	grep -q '^create_clock' $@
 
 # Write one timing model per corner, each in a session of its own
-$(HANDOFF)/cir_%.lib: $(HANDOFF_WORK)/func_model.sdc $(HANDOFF)/cir.spef \
+$(HANDOFF)/cir_%.lib: $(HANDOFF_WORK)/func_model.sdc $(HANDOFF_SPEFS) \
                       $(call hash,$(BUILD)/final.odb flow/common.tcl flow/handoff_model.tcl) $(HASH)/views.sha
-	LIBS='$(corner_libs_$*)' CORNER=$* MODEL_SDC=$< LIBERTY=$@ HANDOFF_SPEF=$(HANDOFF)/cir.spef \
+	LIBS='$(corner_libs_$*)' CORNER=$* MODEL_SDC=$< LIBERTY=$@ HANDOFF_SPEF=$(corner_spef_$*) \
 	  $(OPENROAD) flow/handoff_model.tcl 2>&1 | tee $(LOGS)/handoff_model_$*.log
 
 # Run the layout reports and copy what they wrote
@@ -121,11 +140,11 @@ $(HANDOFF_WORK)/readback/link_%.txt: $(HANDOFF)/cir.v $(HANDOFF)/cir_%.sdc $(HAS
 
 # Time the readout ports flat and on the model at each corner
 $(HANDOFF_WORK)/readback/corner_%.txt: $(HANDOFF)/cir_%.lib $(HANDOFF_WORK)/readback/abstract.txt \
-                                       $(HANDOFF_WORK)/func_model.sdc $(HANDOFF)/cir.spef FORCE
+                                       $(HANDOFF_WORK)/func_model.sdc $(HANDOFF_SPEFS) FORCE
 	@mkdir -p $(@D) $(LOGS)
 	rm -f $@ $(HANDOFF_WORK)/flat_$*.txt
 	-LIBS='$(corner_libs_$*)' CORNER=$* MODEL_SDC=$(HANDOFF_WORK)/func_model.sdc FIGURES=$(HANDOFF_WORK)/flat_$*.txt \
-	  HANDOFF_SPEF=$(HANDOFF)/cir.spef $(OPENROAD) flow/handoff_flat.tcl 2>&1 | tee $(LOGS)/handoff_flat_$*.log
+	  HANDOFF_SPEF=$(corner_spef_$*) $(OPENROAD) flow/handoff_flat.tcl 2>&1 | tee $(LOGS)/handoff_flat_$*.log
 	-HANDOFF_LEF=$(HANDOFF)/cir.lef LIBERTY=$(HANDOFF)/cir_$*.lib WRAPPER=$(HANDOFF_WORK)/chip.v \
 	  MODEL_SDC=$(HANDOFF_WORK)/func_model.sdc FIGURES=$(HANDOFF_WORK)/flat_$*.txt TOLERANCE_NS=$(HANDOFF_TOLERANCE_NS) \
 	  SECTION=$@ $(OPENROAD) flow/handoff_readback.tcl 2>&1 | tee $(LOGS)/handoff_readback_$*.log
@@ -169,7 +188,7 @@ handoff-check-fault: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/readback/corner_aged15y_sl
 	grep -q '^FAIL clock_to_output' $(HANDOFF_FAULTS)/corner.txt
 	echo "PASS: handoff_readback.tcl rejected the fast model at the aged slow corner"
 	awk '/^\*D_NET/ && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip' \
-	  $(HANDOFF)/cir.spef > $(HANDOFF_FAULTS)/net.spef
+	  $(HANDOFF)/cir_max.spef > $(HANDOFF_FAULTS)/net.spef
 	if LIBS='$(corner_libs_aged15y_slow_1p08V_125C)' CORNER=aged15y_slow_1p08V_125C MODEL_SDC=$(HANDOFF_WORK)/func_model.sdc \
 	     FIGURES=$(HANDOFF_FAULTS)/flat.txt HANDOFF_SPEF=$(HANDOFF_FAULTS)/net.spef \
 	     $(OPENROAD) flow/handoff_flat.tcl 2>&1 | tee $(LOGS)/handoff_fault_net.log; then \

@@ -126,7 +126,7 @@ unless named.
    * - drc
      - not finished (stopped for attempt C)
      - pass (2,656 s)
-     - not finished when this record was written
+     - pass (2,869 s; read from the log in the next session)
 
 Sign-off summary of D: ``SIGNOFF FAIL cir (not signed off): 24 passed;
 failed: antenna, slack, clocks, record; open: electrical``. Its antenna
@@ -217,5 +217,10 @@ rule failed at once, and the four-state run now has ``FOURSTATE_NETLIST``).
 - ``make -k`` ended with trunk-report and transition-report failed, and every
   other target passed.
 
-C's DRC was still running at 17:41, when this record was written. Its result
-is not recorded here.
+C's sign-off ended after this record was first written; its log was read in
+the next session. DRC passed in 2,869 s. Summary: ``SIGNOFF FAIL cir (not
+signed off): 24 passed; failed: slack, clocks, record; open: antenna,
+electrical``. Output hold fails at every corner on two endpoints, worst
+``rd_img_sel`` (-0.046 ns aged slow, -0.084 typical, -0.099 fast). C's
+figures line: setup -1.7529 ns, hold -0.0986 ns, power 140.42 mW, wire
+4.2994e6 um, 34 exceptions on 4,230 endpoints.
