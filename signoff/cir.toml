@@ -27,6 +27,16 @@ name = "slow_unaged_1p08V_125C"
 role = "slow"
 lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 
+# Time the typical and fast corners on the kit's cell views, which the flow and the hand-off
+# read, rather than the flow platform's older copies.
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 # The SRAM's fast view is characterised at -55 C, the cells' at -40 C.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
