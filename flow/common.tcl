@@ -21,7 +21,58 @@ proc load_libraries {} {
   foreach lib $::env(FAST_LIBS) {
     read_liberty -corner fast $lib
   }
-  source $::env(SETRC_TCL)
+  set_corner_rc {slow fast}
+}
+
+# Wire capacitance at each corner against the nominal extraction
+# Sign-off times the slow corners on the extracted capacitance times 1.12 and the fast one on
+# 0.88 (the maximum and minimum RC of the kit's nominal extraction rules). At 1.0 the flow
+# read the routed setup of run 007 0.52 ns better than sign-off, all of it from this factor.
+set ::capacitance_scale {slow 1.12 unaged 1.12 fast 0.88}
+
+# Set the platform's layer and wire RC at each corner, capacitance scaled
+proc set_corner_rc {corners} {
+  set stream [open $::env(SETRC_TCL)]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  foreach corner $corners {
+    set scale [dict get $::capacitance_scale $corner]
+    set count 0
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} {
+        continue
+      }
+      if {[regexp {^(.*-capacitance\s+)(\S+)(.*)$} $line -> head value tail]} {
+        set line "$head[expr {$value * $scale}]$tail"
+      }
+      eval "$line -corner $corner"
+      incr count
+    }
+    if {$count == 0} {
+      error "no set_layer_rc or set_wire_rc line in $::env(SETRC_TCL)"
+    }
+  }
+}
+
+# Read extracted parasitics at each corner's capacitance
+# Each corner reads a copy of the SPEF whose unit line carries the corner's factor.
+proc read_corner_parasitics {spef corners} {
+  set stream [open $spef]
+  set text [read $stream]
+  close $stream
+  foreach corner $corners {
+    set scale [dict get $::capacitance_scale $corner]
+    set copy $text
+    if {[regsub -line {^\*C_UNIT 1 PF$} $copy "*C_UNIT $scale PF" copy] != 1} {
+      error "$spef: no '*C_UNIT 1 PF' line to scale"
+    }
+    set scaled [file rootname $spef]_$corner.spef
+    set stream [open $scaled w]
+    puts -nonewline $stream $copy
+    close $stream
+    read_spef -corner $corner $scaled
+    file delete $scaled
+  }
 }
 
 # Read the views and the constraints

@@ -18,7 +18,7 @@ proc load_signoff_corners {} {
   foreach lib $::env(UNAGED_LIBS) {
     read_liberty -corner unaged $lib
   }
-  source $::env(SETRC_TCL)
+  set_corner_rc {slow fast unaged}
 }
 
 # Read the constraints with the clocks propagated through the built tree

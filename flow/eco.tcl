@@ -15,9 +15,7 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 
 # Read the routed wires' parasitics, then the constraints again on them
-foreach corner {slow fast unaged} {
-  read_spef -corner $corner $::env(BUILD)/5_2_route.spef
-}
+read_corner_parasitics $::env(BUILD)/5_2_route.spef {slow fast unaged}
 read_sdc_strict $::env(FUNC_SDC)
 unset_case_analysis $test_controls
 puts "routed, before repair"

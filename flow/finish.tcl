@@ -20,7 +20,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(BUILD)/final.spef
-read_spef $::env(BUILD)/final.spef
+read_corner_parasitics $::env(BUILD)/final.spef {slow fast unaged}
 read_sdc_strict $::env(FUNC_SDC)
 report_stage 6_final
 report_clock_latency -include_internal_latency > $::env(REPORTS)/6_final_latency.rpt
