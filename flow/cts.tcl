@@ -144,6 +144,180 @@ if {$advance > 0} {
     }
   }
   estimate_parasitics -placement
+
+  # Hang the window clock gates on the register tree
+  # The tree builder counts a clock gate as a macro sink, so each window gate sits on the
+  # macro tree behind delay buffers sized for the SRAMs, and its own tree then adds over a
+  # nanosecond: the window registers launched about 0.5 ns after the sum-tree registers that
+  # they feed. Each group of neighbouring window gates gets a buffer beside it, fed from the
+  # latest register tree net that brings the group's registers to the mean arrival of the
+  # other registers or earlier.
+  proc register_clock_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend pins {*}[register_clock_pins [[$inst findITerm X] getNet]]
+      } elseif {[$inst findITerm CLK] eq $iterm} {
+        lappend pins [get_pins [$inst getName]/CLK]
+      }
+    }
+    return $pins
+  }
+
+  proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+  }
+
+  set window_gates {}
+  set window_pins [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match *u_window.u_clock_gate* [$inst getName]] && [$inst findITerm GCLK] ne "NULL"} {
+      lappend window_gates $inst
+      foreach pin [register_clock_pins [[$inst findITerm GCLK] getNet]] {
+        dict set window_pins [get_full_name $pin] 1
+      }
+    }
+  }
+  set other_total 0.0
+  set other_count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0 || [get_full_name [lindex $clocks 0]] ne "core_clk"} {
+      continue
+    }
+    if {[dict exists $window_pins [get_full_name $pin]] || [string match *clock_gate* [get_full_name $pin]]} {
+      continue
+    }
+    set other_total [expr {$other_total + [get_property $pin arrival_max_rise]}]
+    incr other_count
+  }
+  set window_target [expr {$other_total / $other_count}]
+  puts "window clock gates [llength $window_gates], window registers [dict size $window_pins],\
+    mean arrival of the other registers [format %.3f $window_target] ns"
+
+  # Collect the register tree nets, those of the ungated core_clk tree that feed no SRAM
+  set register_tree {}
+  set queue [list [[$block findBTerm core_clk] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [feeds_no_sram $net]} {
+      lappend register_tree [list $net [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise]]
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  set register_tree [lsort -real -decreasing -index 1 $register_tree]
+
+  # Group the gates that lie within 200 um of a group's first gate
+  set groups {}
+  foreach gate $window_gates {
+    lassign [$gate getLocation] x y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [[lindex $groups $i 0] getLocation] first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) < 200000} {
+        lset groups $i [concat [lindex $groups $i] [list $gate]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $gate]
+    }
+  }
+
+  # Feed each group from the latest tree net that meets the target
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+  set group_index 0
+  foreach group $groups {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach gate $group {
+      lappend pins {*}[register_clock_pins [[$gate findITerm GCLK] getNet]]
+      lassign [$gate getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set before [mean_arrival $pins]
+    set gate_arrival [get_property [get_pins [[lindex $group 0] getName]/CLK] arrival_max_rise]
+    set buffer [odb::dbInst_create $block $buffer_master window_clkbuf_$group_index]
+    set buffer_net [odb::dbNet_create $block window_clk_$group_index]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm X] connect $buffer_net
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group] - 10000}]
+    $buffer setPlacementStatus PLACED
+    set original_net [[[lindex $group 0] findITerm CLK] getNet]
+    foreach gate $group {
+      set clock_pin [$gate findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $buffer_net
+    }
+    set buffer_input [$buffer findITerm A]
+    set chosen ""
+    foreach candidate $register_tree {
+      lassign $candidate net arrival
+      if {$arrival >= $gate_arrival} {
+        continue
+      }
+      if {[$buffer_input getNet] ne "NULL"} {
+        $buffer_input disconnect
+      }
+      $buffer_input connect $net
+      estimate_parasitics -placement
+      set after [mean_arrival $pins]
+      set chosen $net
+      if {$after <= $window_target} {
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      $buffer_input connect $original_net
+      estimate_parasitics -placement
+      set after [mean_arrival $pins]
+      set chosen $original_net
+    }
+    puts "window group $group_index: [llength $group] gates, [llength $pins] registers, fed from [$chosen getName],\
+      mean arrival [format %.3f $before] ns before, [format %.3f $after] ns after"
+    incr group_index
+  }
+
+  # Remove tree buffers left without a load
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match *clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      set removed 1
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
   set register_mean [mean_register_arrival]
   set target [expr {$register_mean - $advance}]
   puts "delay buffers ahead of the register tree removed: $register_delays,\
