@@ -13,3 +13,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 008-eco-cause (B),2732bd2,signoff (ECO),-1.41,-35.68,-0.039,,0 markers; 144 clock nets open,,,ECO converged; router patched trunk-rule clock nets into opens
 008-eco-cause (D),2732bd2,signoff (no ECO),-1.70,-44.83,-0.001,,DRC pass; routing and LVS pass,1109000,,run 007 routed design finished as it is; SIGNOFF FAIL; output hold rd_img_sel -0.089
 008-eco-cause (C),3cc2564,signoff (ECO),-1.75,-44.08,met,,0 markers; routing and parasitics pass,,,trunk-rule clock nets routed again whole; 10 antenna nets; rd_ output setup -0.34
+009-corner-rc (r1),d7bcadf on 91dad9e,global route (scaled RC),-1.271,-33.90,-0.056,0,not run,,147989,flow times sign-off's 1.12/0.88 capacitance; same view as sign-off
+009-window-gates (g1),a15285d on 91dad9e,global route (nominal RC),-0.916,-7.71,-0.023,0,not run,,,window gates on the register tree; window paths -0.96 -> -0.30; carrier loop now worst
+009-window-gates (g2),g1 tree,global route (nominal RC),-0.916,-7.71,-0.023,0,not run,,,repair without -skip_last_gasp; setup report identical to g1
+009-both (r2),a15285d,global route (scaled RC),-1.197,-22.62,-0.091,0,not run,,147878,corner RC and window gates together; carrier loop -1.20 worst; FIFO read word -0.80
