@@ -89,8 +89,8 @@ Clock insertion as built
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Late arrival of the rising edge at the sinks, in ns, from ``make
-clock-report`` on the final database of runs/008 D (run 007's routed design,
-not signed off; the figures change with the closing build).
+clock-report`` on the final database of the release run (runs/010, release
+1.0, not signed off).
 
 .. list-table::
    :header-rows: 1
@@ -100,31 +100,31 @@ not signed off; the figures change with the closing build).
      - Unaged slow
      - Fast
    * - ``core_clk``, 7,164 registers
-     - 1.103, 1.873, 2.341
-     - 1.030, 1.750, 2.191
-     - 0.465, 0.805, 1.050
+     - 1.113, 1.893, 2.507
+     - 1.040, 1.770, 2.354
+     - 0.472, 0.820, 1.185
    * - ``core_clk``, 16 SRAM clock pins
-     - 1.008, 1.234, 1.757
-     - 0.940, 1.153, 1.641
-     - 0.422, 0.539, 0.758
+     - 1.016, 1.259, 1.772
+     - 0.948, 1.177, 1.657
+     - 0.427, 0.559, 0.773
    * - ``core_clk``, readout branch, 50 port registers
-     - 1.103, 1.555, 1.777
-     - 1.030, 1.451, 1.658
-     - 0.465, 0.641, 0.731
+     - 1.113, 1.572, 1.798
+     - 1.040, 1.468, 1.680
+     - 0.472, 0.655, 0.752
    * - ``adc_clk``, 345 registers
-     - 0.619, 0.660, 0.692
-     - 0.577, 0.616, 0.648
+     - 0.618, 0.660, 0.692
+     - 0.576, 0.616, 0.648
      - 0.248, 0.275, 0.302
    * - ``reg_clk``, 83 registers
-     - 0.545, 0.553, 0.565
-     - 0.508, 0.516, 0.528
-     - 0.219, 0.226, 0.239
+     - 0.546, 0.555, 0.563
+     - 0.509, 0.517, 0.525
+     - 0.219, 0.226, 0.234
 
 The readout branch is planned at 1.5 ns at the aged slow corner
 (*Lakeside-CIR plan*, section Readout clock branch); as built its registers arrive
 0.32 ns before the core_clk register mean, and the registers behind the
 response clock gate arrive after the branch target, which is why the
-``rd_`` outputs still miss (runs/008). The port budgets count from the mean
+``rd_`` outputs still miss (runs/010). The port budgets count from the mean
 arrival, as stated under Constraints.
 
 Resets

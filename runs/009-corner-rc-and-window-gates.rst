@@ -110,6 +110,15 @@ would read about 0.5 ns worse; the "scaled" rows time sign-off's RC.
      - 0.074 / -0.091 / 0.070
      - carrier loop ``error_value`` to -1.20; FIFO read word -0.80; lane 5 rotator -0.73; no window path in the worst ten
 
+A clean run of commit 6435458 (both changes, placement included, six
+threads) was started after these; at global route it read setup -1.189 ns,
+TNS -14.87 ns, with hold met at every corner (0.146 / 0.029 / 0.142 ns). Its
+worst paths: the carrier loop's ``error_value`` (-1.19 ns), one lane 2 window
+path (-0.93 ns) and the FIFO read word (-0.56 ns). Stage times: global
+placement 1,351 s, detailed placement 214 s, clock trees 664 s, shift hold
+46 s, global route 851 s. It was still in detailed routing when this record
+was last written.
+
 Overflow was zero in every run. Clock tree hold cells: 801 (131 at SRAM
 pins) in the baseline, 437 (113) in g1. Stage times: r1 CTS 672 s, shift
 hold 67 s, global route 1,089 s (three threads); g1 703, 51 and 953 s (four

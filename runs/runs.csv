@@ -17,3 +17,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 009-window-gates (g1),a15285d on 91dad9e,global route (nominal RC),-0.916,-7.71,-0.023,0,not run,,,window gates on the register tree; window paths -0.96 -> -0.30; carrier loop now worst
 009-window-gates (g2),g1 tree,global route (nominal RC),-0.916,-7.71,-0.023,0,not run,,,repair without -skip_last_gasp; setup report identical to g1
 009-both (r2),a15285d,global route (scaled RC),-1.197,-22.62,-0.091,0,not run,,147878,corner RC and window gates together; carrier loop -1.20 worst; FIFO read word -0.80
+009-clean (r3),6435458,global route (scaled RC),-1.189,-14.87,0.029,0,not run,,148190,clean run of both changes from synthesis; carrier loop -1.19 worst; detailed routing not finished in the session
+010-release-1.0,91dad9e,signoff (clean make signoff),-1.78,-43.33,-0.007,0,DRC pass; LVS and routing pass,1111000,,release v1.0; SIGNOFF FAIL; antenna clean; readout output hold met; 122 slew pins

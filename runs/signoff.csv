@@ -1,16 +1,17 @@
 name,figure,value
 cir,bench_msps,998.4
-cir,bench_window_cycles,713
+cir,bench_window_cycles,712
 cir,cell_area_um2,1.10361e+06
 cir,core_area_um2,3.16747e+06
 cir,die_area_um2,3.32702e+06
-cir,excepted_endpoints,2500
-cir,exceptions,32
-cir,hold_slack_ns,-0.31705
+cir,excepted_endpoints,4230
+cir,exceptions,34
+cir,hold_slack_ns,-0.006928
 cir,max_delays_ns,91.3403
+cir,multicycles,3
 cir,period_ns,7.2859
-cir,power_mw,146.058
-cir,setup_slack_ns,-3.43753
-cir,synth_cells,44167
-cir,timed_endpoints,33589
-cir,wire_length_um,4.2025e+06
+cir,power_mw,140.414
+cir,setup_slack_ns,-1.77645
+cir,synth_cells,44062
+cir,timed_endpoints,33592
+cir,wire_length_um,4.29928e+06

@@ -11,45 +11,47 @@ AEC-Q100 grade 2.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed design: two columns of four SRAMs, each lane's
+The picture shows the release build (runs/010): two columns of four SRAMs, each lane's
 logic in the band at its macro's pin edge, and the FIFO, control, loop and
 readout in the channels. doc/images/placed.png shows the placement alone.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made. Three
-passes have been routed and signed off in part or in full:
+Release 1.0 is commit 91dad9e, tagged `v1.0`. The block is **not signed
+off**: the release run, a clean-checkout `make signoff` of that commit
+(runs/010-release-1.0.rst), ends in SIGNOFF FAIL with setup missed by
+1.78 ns at the aged slow corner. It is released from that routed database
+after three routed attempts (runs/005, runs/007 with runs/008, runs/010),
+with the best figure and its cause in signoff/pending and below. The figures
+in the table are from runs/010 (commit 91dad9e) unless named.
 
-- runs/005-first-routed.rst (commit dafff64): the first full `signoff run`,
-  SIGNOFF FAIL, setup -3.44 ns.
-- runs/007-closing-pass.rst (commit 7e58fbc): a fresh clone through detailed
-  routing and extraction; its routed ECO did not converge.
-- runs/008-eco-cause.rst (commits 2732bd2 and 3cc2564): the ECO's cause found
-  and fixed, and the full `signoff run` on run 007's routed design without
-  the ECO (D) and with it (C). These are the current figures. They are
-  **not** from a clean-checkout `make signoff`: the stages through extraction
-  were run 007's, and make was kept from rebuilding them by setting one hash
-  file's date back (stated in the record).
+Since the release, main carries two flow fixes judged at global route only
+(runs/009): the flow times each corner at sign-off's wire capacitance (it had
+read setup 0.5 ns better than sign-off), and the window clock gates hang on
+the register tree (window paths -0.96 to -0.30 ns). The hand-off models use
+the corners' scaled SPEFs, and sign-off reads the kit's typical and fast cell
+views. None of these has been routed or signed off yet.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| sustained sample rate, `bench_msps` >= 998.4 | 998.4 | bench in CI, 7e58fbc |
-| 64-lag window while accumulating, `bench_window_cycles` <= 1500 | 712 | bench, runs/007 (helper run on cb3e2e2) |
-| coverage, 90 % of lines and branches | 100 % of lines, 99.4 % of branches | CI dry run, a9e127a |
-| mutants | bars met; survivors: `s4_valid` and `s2_ref_load` reset removal (unobservable, see Open) | signoff, runs/008 |
-| setup slack, aged slow corner | -1.70 ns without the ECO, -1.75 ns with it (open) | signoff, runs/008 D and C |
-| readout outputs, no credit for clock latency | setup -0.056 ns without the ECO, -0.34 ns with it; `rd_img_sel` hold -0.089 / -0.099 ns (open) | signoff, runs/008 D and C |
-| hold, both modes, all corners | -0.001 ns without the ECO (one SRAM input); met with it | signoff, runs/008 D and C |
-| SRAM input hold | SRAM clocks 0.55 to 0.79 ns early; 798 delay cells, 131 at SRAM pins | runs/006 and 007 |
-| static IR drop within 3 % per rail | passes | signoff, runs/008 |
-| scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, chains end on flops with a reset | CI dry run, a9e127a |
-| carrier loop within six cycles | 6 (`make loop-cycles`) | runs/005 |
-| trunk on Metal4 and Metal5 at double width | 1,713.7 um of 134,974 um off layer (open) | trunk report, runs/008 D |
-| four-state, final netlist | passes, `scan_out` included | fourstate, runs/008 D |
-| routing, LVS, parasitics | pass without the ECO and with the fixed ECO | signoff, runs/008 D and C |
-| antenna | none without the ECO; 10 nets after the ECO's rerouting (open) | signoff, runs/008 D and C |
-| DRC | passes without the ECO; with it, see runs/008 | signoff, runs/008 D |
-| power on the workload | 146.06 mW | runs/005 |
+| sustained sample rate, `bench_msps` >= 998.4 | 998.4 | signoff, runs/010, 91dad9e |
+| 64-lag window while accumulating, `bench_window_cycles` <= 1500 | 712 | signoff, runs/010, 91dad9e |
+| coverage, 90 % of lines and branches | passes | signoff, runs/010, 91dad9e |
+| mutants | bars met; survivors: `s4_valid` and `s2_ref_load` reset removal (unobservable, see Open) | signoff, runs/010, 91dad9e |
+| setup slack, aged slow corner | -1.78 ns, 128 endpoints (open) | signoff, runs/010, 91dad9e |
+| readout outputs, no credit for clock latency | setup -0.278 ns at `rd_req_ready` (open); hold met | signoff, runs/010, 91dad9e |
+| hold, both modes, all corners | -0.0069 ns at one scan hop, fast corner (open) | signoff, runs/010, 91dad9e |
+| clock slew | 181 ps against 150 ps at two pins, typical corner (open) | signoff, runs/010, 91dad9e |
+| data slew, capacitance, fanout | 122 slew pins over 0.6 ns, worst 1.695 ns (open) | signoff, runs/010, 91dad9e |
+| SRAM input hold | met; SRAM clocks 0.63 ns before the register mean | signoff and clock report, runs/010 |
+| static IR drop within 3 % per rail | passes | signoff, runs/010, 91dad9e |
+| DRC, LVS, routing, parasitics, antenna | pass (DRC 2,474 s) | signoff, runs/010, 91dad9e |
+| scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, chains end on flops with a reset | scan report, runs/010 |
+| carrier loop within six cycles | 6 (`make loop-cycles`) | runs/010 |
+| trunk on Metal4 and Metal5 at double width | 2,581.6 um of 135,344.5 um off layer, 2 loadless leaf nets (open) | trunk report, runs/010 |
+| four-state, final netlist | passes, `scan_out` included | fourstate, runs/010 |
+| power on the workload | 140.41 mW | signoff, runs/010, 91dad9e |
+| hand-off models against flat timing | within 1.1 ps at four corners | handoff-check, runs/010 |
 
 ### RTL freeze
 
@@ -73,35 +75,41 @@ corrected planned size is 44,200 cells (doc/plan.rst, Size).
   their DOUT pins, readout port registers at the east edge, chains ending on
   flops with a reset, SRAM clocks advanced up their branches, a readout clock
   branch, repair at global route after the SDC is read on parasitics, and a
-  routed ECO stage.
+  routed ECO stage with antenna rounds and output hold cells.
+- Release run: a clean-checkout `make signoff` of 91dad9e rebuilt every stage
+  to GDS in 2 h 25 min and ran sign-off and every project script
+  (runs/010). DRC, LVS, routing, parasitics, antenna, IR, power, equivalence
+  and gate-level simulation pass there, and readout output hold is met.
 - Hand-off views (`make handoff`, `make handoff-check`): GDS, LEF, Liberty at
-  four corners, netlist, SPEF, plain SDC, reports; read back on the runs/005
-  database within 1.3 ps of flat timing.
+  four corners, netlist, SPEF, plain SDC, reports; read back on the release
+  build within 1.1 ps of flat timing (runs/010). From c157624 on, SPEFs at
+  maximum and minimum RC, and each corner's model on its own.
 - CI: function checks beside the flow through global placement and stitching,
   floorplan and scan checks there, `signoff run --early`; a dry run on a
   fresh clone passed in 1,428 s at four threads.
 
 ### Open
-- Setup (-1.70 ns): lanes 2 and 3 window to first sum-tree stage, because
-  the window clock gates hang on the macro tree behind delay buffers and
-  arrive late; the carrier loop's detector cycle. The ECO's own report read
-  -0.22 ns where sign-off read -1.75 ns on the same database; that gap is
-  not explained yet.
-- Readout: `rd_` output setup, because the registers behind the response
-  clock gate arrive after the branch target; `rd_img_sel` output hold, because
-  it is driven straight from `u_control.image_sel` on the core tree.
-- Slew: 445 data pins over 0.6 ns without the ECO (113 with it).
-- The ECO has no antenna round: its rerouting leaves 10 antenna nets.
-- The ECO now converges (runs/008): resized cells had stayed locked and
-  overlapped their neighbours, and the router patched trunk-rule clock nets
-  into opens. Both are fixed in flow/eco.tcl.
-- No clean-checkout `make signoff` of the current commit; no release run and
-  no `v1.0` tag. The project scripts and hand-off views were not rerun on the
-  runs/008 databases except as that record states.
-- Trunk wire off Metal4 and Metal5 at pin escapes and local connections
-  (1,713.7 um in 157 nets); core_clk skew 1.24 ns at the aged slow corner,
-  from the late window-gate branches to the early readout branch (runs/008 D).
-- 233 data pins above 0.6 ns in the transition report (runs/008 D).
+- Setup (-1.78 ns, runs/010): lanes 2 and 3 window registers to the first
+  sum-tree stage. The window gates' late branch is fixed on main after the
+  release (runs/009); the first stage's logic depth (nine two-input
+  exclusive-or cells of the kit's one drive strength among sixteen) and the
+  carrier loop's error term (-1.20 ns at global route on sign-off's
+  capacitance) remain, with the FIFO's read word (-0.80 ns) and lane 5's
+  rotator (-0.73 ns) behind them.
+- Readout: `rd_req_ready` output setup, because the registers behind the
+  response clock gate arrive after the readout branch target.
+- Hold: one scan hop between lanes at the fast corner (-0.0069 ns).
+- Clock slew at the typical corner on two pins; the flow does not time the
+  typical corner.
+- Slew: the routed ECO's repair_design leaves an `sg13g2_buf_1` driving a
+  net with antenna diodes over about 835 um of wire (1.695 ns); 122 pins
+  over 0.6 ns at the aged slow corner. At global route, nets given several
+  diodes keep slews of about 1.0 ns behind buf_1 fanout buffers.
+- Trunk wire off Metal4 and Metal5 at pin escapes, local connections and
+  jogs (2,581.6 um in 196 nets), and two leaf clock buffers left without a
+  load; core_clk skew 1.39 ns at the aged slow corner.
+- Transition report: 77 data pins above 0.6 ns (runs/010).
+- runs/signoff.csv: see runs/010 for how its figures were written.
 - Mutants `s4_valid` and `s2_ref_load` reset removal survive: each register
   reloads every cycle from a reset register while the clock runs in reset, so
   no legal test shows them.
