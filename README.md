@@ -85,8 +85,9 @@ corrected planned size is 44,200 cells (doc/plan.rst, Size).
   build within 1.1 ps of flat timing (runs/010). From c157624 on, SPEFs at
   maximum and minimum RC, and each corner's model on its own.
 - CI: function checks beside the flow through global placement and stitching,
-  floorplan and scan checks there, `signoff run --early`; a dry run on a
-  fresh clone passed in 1,428 s at four threads.
+  floorplan and scan checks there, `signoff run --early`; a dry run of
+  `.ci/run` on a fresh clone of 1faf04b with an empty HOME passed in 1,632 s
+  (eight threads, beside another run on six).
 
 ### Open
 - Setup (-1.78 ns, runs/010): lanes 2 and 3 window registers to the first
