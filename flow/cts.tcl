@@ -11,6 +11,32 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
+# Remove clock tree buffers whose output drives nothing, until none is left
+proc remove_loadless_clock_buffers {block} {
+  set count 0
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match *clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      set removed 1
+      incr count
+    }
+  }
+  puts "clock buffers removed without a load: $count"
+  return $count
+}
+
 # Build the trees
 # Leaf clusters hold at most 8 sinks, the kit's fanout limit. The trees get no rule of the
 # tree builder's own, since repair after the tree fails on its rules. The trunk rule is
@@ -297,24 +323,7 @@ if {$advance > 0} {
   }
 
   # Remove tree buffers left without a load
-  set removed 1
-  while {$removed} {
-    set removed 0
-    foreach inst [$block getInsts] {
-      if {![string match *clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} {
-        continue
-      }
-      set net [[$inst findITerm X] getNet]
-      if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
-        continue
-      }
-      odb::dbInst_destroy $inst
-      if {$net ne "NULL"} {
-        odb::dbNet_destroy $net
-      }
-      set removed 1
-    }
-  }
+  remove_loadless_clock_buffers $block
   detailed_placement
   estimate_parasitics -placement
 
@@ -640,6 +649,13 @@ if {$readout_target > 0} {
     puts $branch_file [$inst getName]
   }
   close $branch_file
+}
+
+# Remove tree buffers that the branch changes left without a load
+# Moving the readout registers onto their branch emptied two leaf buffers of the register
+# tree (runs/010), whose nets then stood in the trunk list with no wire.
+if {[remove_loadless_clock_buffers [ord::get_db_block]] > 0} {
+  estimate_parasitics -placement
 }
 
 # Buffer long clock wires left by the branch changes
