@@ -108,7 +108,8 @@ corrected planned size is 44,200 cells (doc/plan.rst, Size).
   diodes keep slews of about 1.0 ns behind buf_1 fanout buffers.
 - Trunk wire off Metal4 and Metal5 at pin escapes, local connections and
   jogs (2,581.6 um in 196 nets), and two leaf clock buffers left without a
-  load; core_clk skew 1.39 ns at the aged slow corner.
+  load (removed at the clock tree stage from c2c73ac on); core_clk skew
+  1.39 ns at the aged slow corner.
 - Transition report: 77 data pins above 0.6 ns (runs/010).
 - runs/signoff.csv: see runs/010 for how its figures were written.
 - Mutants `s4_valid` and `s2_ref_load` reset removal survive: each register
