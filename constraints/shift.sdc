@@ -76,6 +76,27 @@ set_input_delay {*}$reg_outside -min 0.0 $cfg_inputs
 set_output_delay {*}$reg_outside -max 20.0 $cfg_outputs
 set_output_delay {*}$reg_outside -min 0.0 $cfg_outputs
 
+# Crossings
+# While shifting, every flop is a scan flop that takes its scan input, so the functional
+# inputs of the crossings' capture registers carry nothing. Skip their hold, as in
+# functional mode, where these are bounded crossings. Repaired here, they took up to five
+# delay cells into the FIFO's read multiplexer, which the core's own read path shares.
+set fifo_entries [get_cells u_fifo.entry*]
+set fifo_read [get_pins {u_fifo.rd_word*/D u_fifo.rd_gap*/D}]
+set_false_path -hold -from $fifo_entries -to $fifo_read
+set held_access [get_cells {u_regs.held_write* u_regs.held_address* u_regs.held_data*}]
+set core_access [get_pins {u_regs.core_write*/D u_regs.core_address*/D u_regs.core_data*/D}]
+set_false_path -hold -from $held_access -to $core_access
+set held_read_data [get_cells u_regs.read_data*]
+set_false_path -hold -from $held_read_data -to [get_pins u_regs.cfg_rdata*/D]
+
+# Skip hold into the synchronizers' first stages for the same reason.
+set adc_to_core_sync [get_pins {u_fifo.g_write_sync*.u_sync.stage*/D u_fifo.g_count_sync*.u_*_sync.stage*/D}]
+set_false_path -hold -from [get_clocks adc_clk] -to $adc_to_core_sync
+set_false_path -hold -from [get_clocks reg_clk] -to [get_pins u_regs.u_request_sync.stage*/D]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_fifo.g_read_sync*.u_sync.stage*/D]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_regs.u_ack_sync.stage*/D]
+
 # Asynchronous resets
 # Launch core_rst_n from core_clk so that the first stages of the core-down synchronizers,
 # whose D it drives, count as constrained. The bound below governs.

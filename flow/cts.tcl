@@ -53,6 +53,48 @@ clock_tree_synthesis \
   -delay_buffer_derate $::env(CTS_DELAY_BUFFER_DERATE) \
   -repair_clock_nets
 
+# Give each register on a branch net a leaf buffer
+# The tree builder leaves a register or latch that forms a cluster of its own on the branch
+# net above the leaf buffers, up to 500 um from the branch buffer. In runs/010 one such
+# clock pin had 228 ps of slew at the aged slow corner and 181 ps at typical, where the
+# limit is 150 ps. Each such register gets a buffer beside it, which also matches its
+# insertion to its neighbours'.
+set block [ord::get_db_block]
+set single_master [[ord::get_db] findMaster sg13g2_buf_8]
+set single_count 0
+foreach net [clock_nets] {
+  set has_buffer 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set has_buffer 1
+    } elseif {![[$inst getMaster] isBlock] && ![regexp {^sg13g2_(slgcp|lgcp)_} $master]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$has_buffer} {
+    continue
+  }
+  foreach iterm $registers {
+    set buffer [odb::dbInst_create $block $single_master clkbuf_single_$single_count]
+    set buffer_net [odb::dbNet_create $block clknet_single_$single_count]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    $iterm disconnect
+    $iterm connect $buffer_net
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    incr single_count
+  }
+}
+puts "registers on branch nets given a leaf buffer: $single_count"
+
 # Legalize the tree buffers
 detailed_placement
 check_placement -verbose
@@ -763,6 +805,31 @@ estimate_parasitics -placement
 report_stage 4_cts
 exec echo "delay_cells $delay_cells" >> $::env(REPORTS)/4_cts_summary.rpt
 exec echo "sram_delay_cells $sram_delay_cells" >> $::env(REPORTS)/4_cts_summary.rpt
+
+# Report register clock pin slews against the typical limit
+# Sign-off holds register clock pins to 150 ps at typical, a corner that the flow does not
+# load. The typical-to-slow slew ratio was 0.58 to 0.80 on the 20 worst register clock pins
+# of runs/010, and up to 0.86 with placement parasitics, where the wire dominates.
+# 150 ps at typical is then 150 / 0.86 = 0.174 ns at the aged slow corner, so the flow
+# reports the pins over 0.17 ns. The SRAM clock pins are left out, as in sign-off's count.
+set clock_slew_target 0.17
+set clock_slew_worst 0.0
+set clock_slew_over 0
+set slew_file [open $::env(REPORTS)/4_cts_clock_slew.rpt w]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(SRAM_MASTER)} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  set clock_slew_worst [expr {max($clock_slew_worst, $slew)}]
+  if {$slew > $clock_slew_target} {
+    puts $slew_file "[get_full_name $pin] [format %.3f $slew]"
+    incr clock_slew_over
+  }
+}
+close $slew_file
+exec echo "clock_slew_worst [format %.3f $clock_slew_worst]" >> $::env(REPORTS)/4_cts_summary.rpt
+exec echo "clock_pins_over_$clock_slew_target $clock_slew_over" >> $::env(REPORTS)/4_cts_summary.rpt
 report_clock_latency -include_internal_latency > $::env(REPORTS)/4_cts_latency.rpt
 report_clock_skew -setup > $::env(REPORTS)/4_cts_skew.rpt
 

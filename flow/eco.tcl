@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 5
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -max_buffer_percent 5
 
 # Delay the outputs that hold repair left
 # Hold repair left rd_img_sel at -0.084 ns at the fast corner (RSZ-0064, runs/008), since its
@@ -66,7 +66,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set added 0
-  while {[get_property $port slack_min] < $::env(HOLD_MARGIN_NS) && $added < 3} {
+  while {[get_property $port slack_min] < $::env(ECO_HOLD_MARGIN_NS) && $added < 3} {
     set setup_before [get_property $port slack_max]
     if {$setup_before < $::env(SETUP_MARGIN_NS) + 0.3} {
       puts "WARNING: [$bterm getName] hold [get_property $port slack_min] left, setup $setup_before too small for a delay cell"

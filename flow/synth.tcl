@@ -68,7 +68,18 @@ puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 6.0"
 close $constraints
 setundef -zero
-abc -liberty $cell_lib {*}$dont_use_args -constr $out/abc.constr -D 6000
+
+# Map the carrier loop alone with the platform's mapping script. With the adders already
+# mapped as Kogge-Stone trees, it gave the detector and filter cycles 0.9 and 1.1 ns more
+# slack than the script above on the netlist without wires, for 442 more cells, and took
+# the detector's worst path at global route from -1.19 to -0.64 ns (runs/011).
+set map_modules {cir_loop}
+set map_selection [lmap module $map_modules {string cat $module *}]
+set map_union [lrepeat [expr {[llength $map_modules] - 1}] %u]
+abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $cell_lib {*}$dont_use_args \
+  -constr $out/abc.constr -D 6000 {*}$map_selection {*}$map_union
+abc -liberty $cell_lib {*}$dont_use_args -constr $out/abc.constr -D 6000 \
+  {*}$map_selection {*}$map_union %n
 opt_clean -purge
 
 # Tie constants
