@@ -19,3 +19,8 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 009-both (r2),a15285d,global route (scaled RC),-1.197,-22.62,-0.091,0,not run,,147878,corner RC and window gates together; carrier loop -1.20 worst; FIFO read word -0.80
 009-clean (r3),6435458,global route (scaled RC),-1.189,-14.87,0.029,0,not run,,148190,clean run of both changes from synthesis; carrier loop -1.19 worst; detailed routing not finished in the session
 010-release-1.0,91dad9e,signoff (clean make signoff),-1.78,-43.33,-0.007,0,DRC pass; LVS and routing pass,1111000,,release v1.0; SIGNOFF FAIL; antenna clean; readout output hold met; 122 slew pins
+011-routed (6435458),6435458,signoff (make signoff),-1.76,-17.12,-0.023,0,DRC pass; LVS and routing pass,1115170,148522,lane 2 window paths only; carrier loop closed by the ECO; typical clock slew 136 ps; 81 slew pins after the ECO
+011-E1,bd6a046 synth and shift.sdc on 6435458,global route (scaled RC),-1.233,-15.21,0.002,0,not run,,148644,carrier loop on the platform ABC script -1.19 -> -0.64; FIFO read word clear; lane windows worst
+011-E2,E1 with the lane modules on the platform ABC script,placement,,,,,not run,,,stopped in placement once the lane paths were found to be placement; no figure
+011-E3,E1 with lane regions,global placement,,,,,not run,,,GPL-0305 diverged: regions got a negative utilization; not kept
+011-E4,E1 with the code loads detached during global placement,global route,,,,overflow,not run,,,lane windows compact and met at the clock tree stage (-1.30 loop_ki to loop_freq); global route overflow after 50 iterations; stopped
