@@ -265,6 +265,17 @@ for index in range(chain_count):
     if head_of_chain[index]:
         name, members = head_of_chain[index]
         order = improve_order(nearest_order(members, start_point), start_point)
+        # End the head off a synchronizer's first stage, which must feed nothing but its
+        # second stage, since the lockup latch of the domain change follows the head's last flop
+        position = len(order) - 1
+        while position > 0 and order[position].getName() in first_stages:
+            position -= 1
+        if order[position].getName() in first_stages:
+            fail(f"head of chain {index} holds only synchronizer first stages")
+        if position != len(order) - 1:
+            moved = order.pop(position)
+            order.append(moved)
+            print(f"chain {index}: moved {moved.getName()} to the end of the {name} head", flush=True)
         start_point = location(order[-1])
     body = improve_order(nearest_order(columns[index], start_point), start_point, port_location(scan_out[index]))
     chains.append(order + body)
