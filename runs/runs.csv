@@ -24,3 +24,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 011-E2,E1 with the lane modules on the platform ABC script,placement,,,,,not run,,,stopped in placement once the lane paths were found to be placement; no figure
 011-E3,E1 with lane regions,global placement,,,,,not run,,,GPL-0305 diverged: regions got a negative utilization; not kept
 011-E4,E1 with the code loads detached during global placement,global route,,,,overflow,not run,,,lane windows compact and met at the clock tree stage (-1.30 loop_ki to loop_freq); global route overflow after 50 iterations; stopped
+012-clean (bd6a046),bd6a046,signoff (clean make signoff),-0.81,-6.00,-0.127,0,DRC pass; LVS and routing pass,1109224,149141,SIGNOFF FAIL: lane 2 window paths only; crossings failed on the stitching (fixed in 580b391); 128 slew pins after the ECO

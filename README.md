@@ -11,9 +11,9 @@ AEC-Q100 grade 2.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the release build (runs/010): two columns of four SRAMs, each lane's
-logic in the band at its macro's pin edge, and the FIFO, control, loop and
-readout in the channels. doc/images/placed.png shows the placement alone.
+The picture shows the clean run of bd6a046 (runs/012): two columns of four SRAMs with
+the logic between and beside them. The lanes' logic is not yet held in the bands at
+their macros' pin edges (see Open). doc/images/placed.png shows the placement alone.
 
 ## Status
 
@@ -22,35 +22,38 @@ off**: the release run, a clean-checkout `make signoff` of that commit
 (runs/010-release-1.0.rst), ends in SIGNOFF FAIL with setup missed by
 1.78 ns at the aged slow corner. It is released from that routed database
 after three routed attempts (runs/005, runs/007 with runs/008, runs/010),
-with the best figure and its cause in signoff/pending and below. The figures
-in the table are from runs/010 (commit 91dad9e) unless named.
+with the best figure of that run and its cause in runs/010.
 
-Since the release, main carries two flow fixes judged at global route only
-(runs/009): the flow times each corner at sign-off's wire capacitance (it had
-read setup 0.5 ns better than sign-off), and the window clock gates hang on
-the register tree (window paths -0.96 to -0.30 ns). The hand-off models use
-the corners' scaled SPEFs, and sign-off reads the kit's typical and fast cell
-views. None of these has been routed or signed off yet.
+Since the release, two more routed runs have been made. runs/011 routed the
+per-corner wire capacitance and the window clock gates (6435458), and
+runs/012 is a clean-checkout `make signoff` of bd6a046, which adds the carrier
+loop's mapping, the shift-mode crossing exceptions, leaf buffers for lone
+clock registers and a wider ECO hold margin. runs/012 ends in SIGNOFF FAIL
+with setup missed by 0.81 ns, all on lane 2's window paths, whose cause is the
+lanes' placement (runs/011). The figures in the table are from runs/012
+(commit bd6a046) unless named. Commit 580b391, after it, fixes the scan
+stitching that failed its crossings check; that fix has not been routed.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| sustained sample rate, `bench_msps` >= 998.4 | 998.4 | signoff, runs/010, 91dad9e |
-| 64-lag window while accumulating, `bench_window_cycles` <= 1500 | 712 | signoff, runs/010, 91dad9e |
-| coverage, 90 % of lines and branches | passes | signoff, runs/010, 91dad9e |
-| mutants | bars met; survivors: `s4_valid` and `s2_ref_load` reset removal (unobservable, see Open) | signoff, runs/010, 91dad9e |
-| setup slack, aged slow corner | -1.78 ns, 128 endpoints (open) | signoff, runs/010, 91dad9e |
-| readout outputs, no credit for clock latency | setup -0.278 ns at `rd_req_ready` (open); hold met | signoff, runs/010, 91dad9e |
-| hold, both modes, all corners | -0.0069 ns at one scan hop, fast corner (open) | signoff, runs/010, 91dad9e |
-| clock slew | 181 ps against 150 ps at two pins, typical corner (open) | signoff, runs/010, 91dad9e |
-| data slew, capacitance, fanout | 122 slew pins over 0.6 ns, worst 1.695 ns (open) | signoff, runs/010, 91dad9e |
-| SRAM input hold | met; SRAM clocks 0.63 ns before the register mean | signoff and clock report, runs/010 |
-| static IR drop within 3 % per rail | passes | signoff, runs/010, 91dad9e |
-| DRC, LVS, routing, parasitics, antenna | pass (DRC 2,474 s) | signoff, runs/010, 91dad9e |
+| sustained sample rate, `bench_msps` >= 998.4 | 998.4 | signoff, runs/012, bd6a046 |
+| 64-lag window while accumulating, `bench_window_cycles` <= 1500 | 712 | signoff, runs/012, bd6a046 |
+| coverage, 90 % of lines and branches | passes | signoff, runs/012, bd6a046 |
+| mutants | bars met; survivors: `s4_valid` and `s2_ref_load` reset removal (unobservable, see Open) | signoff, runs/012, bd6a046 |
+| setup slack, aged slow corner | -0.81 ns, 35 endpoints, lane 2 window paths (open) | signoff, runs/012, bd6a046 |
+| readout outputs, no credit for clock latency | setup -0.039 ns at `rd_rsp_valid`, 4 outputs (open); hold met | signoff, runs/012, bd6a046 |
+| hold, both modes, all corners | -0.127 ns (unaged slow), -0.073 ns (fast) at one SRAM input, lane 2 `B_DIN[0]` (open) | signoff, runs/012, bd6a046 |
+| clock slew | 37 ps at typical (limit 150 ps); every clock pin within 0.3 ns | signoff and transition report, runs/012 |
+| data slew, capacitance, fanout | 128 slew pins over 0.6 ns, worst 2.146 ns, one pin at 320 fF (open) | signoff, runs/012, bd6a046 |
+| SRAM input hold | one input misses (row above); SRAM clocks 0.69 ns before the register mean | signoff and clock report, runs/012 |
+| static IR drop within 3 % per rail | passes | signoff, runs/012, bd6a046 |
+| DRC, LVS, routing, parasitics, antenna | pass (DRC 2,334 s) | signoff, runs/012, bd6a046 |
+| clock domain crossings | fail: chain 0's adc_clk segment ended on a synchronizer's first stage ahead of its lockup; fixed in 580b391, not routed (open) | signoff, runs/012, bd6a046 |
 | scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, chains end on flops with a reset | scan report, runs/010 |
 | carrier loop within six cycles | 6 (`make loop-cycles`) | runs/010 |
-| trunk on Metal4 and Metal5 at double width | 2,581.6 um of 135,344.5 um off layer, 2 loadless leaf nets (open) | trunk report, runs/010 |
+| trunk on Metal4 and Metal5 at double width | 2,514.8 um of 145,814.2 um off layer in 183 nets (open) | trunk report, runs/012 |
 | four-state, final netlist | passes, `scan_out` included | fourstate, runs/010 |
-| power on the workload | 140.41 mW | signoff, runs/010, 91dad9e |
+| power on the workload | 141.5 mW | signoff, runs/012, bd6a046 |
 | hand-off models against flat timing | within 1.1 ps at four corners | handoff-check, runs/010 |
 
 ### RTL freeze
@@ -84,34 +87,42 @@ corrected planned size is 44,200 cells (doc/plan.rst, Size).
   four corners, netlist, SPEF, plain SDC, reports; read back on the release
   build within 1.1 ps of flat timing (runs/010). From c157624 on, SPEFs at
   maximum and minimum RC, and each corner's model on its own.
+- Carrier loop, FIFO read word and typical clock slew: the loop is mapped
+  with the platform's ABC script, shift mode skips hold into the crossings'
+  capture registers, and lone clock registers get leaf buffers (bd6a046);
+  all three pass in runs/012.
 - CI: function checks beside the flow through global placement and stitching,
   floorplan and scan checks there, `signoff run --early`; a dry run of
-  `.ci/run` on a fresh clone of 1faf04b with an empty HOME passed in 1,632 s
-  (eight threads, beside another run on six).
+  `.ci/run` on a fresh clone of 580b391 with an empty HOME passed in 1,423 s
+  (`THREADS=4`, beside the runs/012 clean run).
 
 ### Open
-- Setup (-1.78 ns, runs/010): lanes 2 and 3 window registers to the first
-  sum-tree stage. The window gates' late branch is fixed on main after the
-  release (runs/009); the first stage's logic depth (nine two-input
-  exclusive-or cells of the kit's one drive strength among sixteen) and the
-  carrier loop's error term (-1.20 ns at global route on sign-off's
-  capacitance) remain, with the FIFO's read word (-0.80 ns) and lane 5's
-  rotator (-0.73 ns) behind them.
-- Readout: `rd_req_ready` output setup, because the registers behind the
-  response clock gate arrive after the readout branch target.
-- Hold: one scan hop between lanes at the fast corner (-0.0069 ns).
-- Clock slew at the typical corner on two pins; the flow does not time the
-  typical corner.
-- Slew: the routed ECO's repair_design leaves an `sg13g2_buf_1` driving a
-  net with antenna diodes over about 835 um of wire (1.695 ns); 122 pins
-  over 0.6 ns at the aged slow corner. At global route, nets given several
-  diodes keep slews of about 1.0 ns behind buf_1 fanout buffers.
+- Setup (-0.81 ns, runs/012): lane 2 window registers to the first sum-tree
+  stage. Global placement draws the windows and sum trees of the four lanes
+  of a side together toward the code register copy that they share, far from
+  their bands, and the repair buffers of these paths land up to 150 um away
+  (runs/011). Disconnecting the code loads during global placement kept each
+  lane compact and its window paths met at the clock tree stage, but moved
+  the register file and loop apart (-1.30 ns on the loop's integrator path)
+  and overflowed global route (runs/011 E4). Lane regions made the placer
+  diverge (E3). The next step is a placement plan for the code broadcast and
+  the centre logic together.
+- Readout: four outputs miss setup by up to 0.039 ns. The readout branch
+  registers arrive 0.28 ns before the core mean, and shift-mode output hold
+  repair puts delay cells on their Q nets (runs/011); the shift-mode output
+  hold of the readout port needs a decision.
+- Hold: one SRAM data input of lane 2 (-0.127 ns unaged slow), which the ECO
+  read as met.
+- Slew and capacitance: the routed ECO's repair_design times its new nets
+  without wire (EST-0027) and gives a net of five loads over about 340 by
+  300 um an `sg13g2_buf_1`; 128 pins over 0.6 ns, worst 2.146 ns.
+- Crossings: fixed in the stitching (580b391) and checked on runs/012's
+  anchored database only.
 - Trunk wire off Metal4 and Metal5 at pin escapes, local connections and
-  jogs (2,581.6 um in 196 nets), and two leaf clock buffers left without a
-  load (removed at the clock tree stage from c2c73ac on); core_clk skew
-  1.39 ns at the aged slow corner.
-- Transition report: 77 data pins above 0.6 ns (runs/010).
-- runs/signoff.csv: see runs/010 for how its figures were written.
+  jogs (2,514.8 um in 183 nets); core_clk skew 0.97 ns at the aged slow
+  corner.
+- Transition report: 120 data pins above 0.6 ns (runs/012), the same nets as
+  the slew row.
 - Mutants `s4_valid` and `s2_ref_load` reset removal survive: each register
   reloads every cycle from a reset register while the clock runs in reset, so
   no legal test shows them.
