@@ -42,8 +42,14 @@ foreach inst [$block getInsts] {
 
 # Repair slews, setup and hold on the extracted parasitics
 global_route -start_incremental
+# Keep the weakest buffers out of slew and setup repair
+# The new nets that these repairs make have no parasitics here (EST-0027) and are timed
+# without wire, so a repeater came out as an sg13g2_buf_1 driving five loads over about
+# 340 by 300 um, 2.1 ns of slew at sign-off (runs/012).
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -max_buffer_percent 5
 
 # Delay the outputs that hold repair left

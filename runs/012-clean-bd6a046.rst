@@ -168,6 +168,45 @@ passed, each fault run included. The whole command took 11,452 s.
   readback pass (models within 1.4 ps of flat timing at the aged slow
   corner).
 
+ECO rerun without the weakest buffers
+-------------------------------------
+
+After the run, the ECO stage alone was run again on this run's routed
+database (a copy of its build at bd6a046, ``make finish THREADS=12``), with
+``sg13g2_buf_1`` and ``sg13g2_buf_2`` kept out of its slew and setup repair
+and allowed again for hold repair. Sign-off's electrical and slack groups
+(``signoff run --only electrical,slack`` with its own output folder) then
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - runs/012
+     - ECO rerun
+   * - slew pins over 0.6 ns, aged slow / typical / fast
+     - 128 / 57 / 30
+     - 60 / 3 / 0
+   * - worst slew, aged slow
+     - 2.146 ns
+     - 1.119 ns (``wire33029/A``)
+   * - pins over 300 fF
+     - 1
+     - 0
+   * - setup, aged slow
+     - -0.8057 ns, 35 endpoints
+     - -0.8191 ns, 42 endpoints
+   * - readout output setup
+     - -0.0393 ns, 4 outputs
+     - -0.0474 ns, 7 outputs
+   * - hold, unaged slow / fast
+     - -0.1274 / -0.0731 ns
+     - -0.0867 / -0.0480 ns
+
+The change is in flow/eco.tcl from the commit after runs/012. It halves the
+slew misses but does not reach the cause, that new nets are repaired without
+wire. DRC, LVS and the rest of sign-off were not run on the rerun.
+
 What was not done
 -----------------
 

@@ -25,3 +25,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 011-E3,E1 with lane regions,global placement,,,,,not run,,,GPL-0305 diverged: regions got a negative utilization; not kept
 011-E4,E1 with the code loads detached during global placement,global route,,,,overflow,not run,,,lane windows compact and met at the clock tree stage (-1.30 loop_ki to loop_freq); global route overflow after 50 iterations; stopped
 012-clean (bd6a046),bd6a046,signoff (clean make signoff),-0.81,-6.00,-0.127,0,DRC pass; LVS and routing pass,1109224,149141,SIGNOFF FAIL: lane 2 window paths only; crossings failed on the stitching (fixed in 580b391); 128 slew pins after the ECO
+012-eco-rerun,eco.tcl without buf_1 and buf_2 on runs/012 route,signoff electrical and slack only,-0.819,-7.89,-0.087,0,not run,,149067,slew pins 128 -> 60 (worst 2.146 -> 1.119 ns); capacitance miss gone

@@ -114,8 +114,12 @@ corrected planned size is 44,200 cells (doc/plan.rst, Size).
 - Hold: one SRAM data input of lane 2 (-0.127 ns unaged slow), which the ECO
   read as met.
 - Slew and capacitance: the routed ECO's repair_design times its new nets
-  without wire (EST-0027) and gives a net of five loads over about 340 by
-  300 um an `sg13g2_buf_1`; 128 pins over 0.6 ns, worst 2.146 ns.
+  without wire (EST-0027) and gave a net of five loads over about 340 by
+  300 um an `sg13g2_buf_1`; 128 pins over 0.6 ns, worst 2.146 ns (runs/012).
+  The ECO now keeps `sg13g2_buf_1` and `sg13g2_buf_2` out of slew and setup
+  repair; rerun on runs/012's routed database, that left 60 pins, worst
+  1.119 ns, and no capacitance miss, with setup at -0.819 ns (electrical and
+  slack groups only; not a clean run).
 - Crossings: fixed in the stitching (580b391) and checked on runs/012's
   anchored database only.
 - Trunk wire off Metal4 and Metal5 at pin escapes, local connections and
