@@ -49,6 +49,9 @@ export SCAN_ENABLE_PORT ?= scan_en
 # Placement
 export LANE_BAND_REACH ?= 60 40
 export LANE_FANOUT_LIMIT ?= 24
+# Code broadcast repeaters held in the lane bands during global placement (flow/lanes.py):
+# none, fixed or free. Not used: see runs/013.
+export CODE_REPEATERS ?= none
 export PLACE_DENSITY ?= 0.60
 export SETUP_MARGIN_NS ?= 0.0
 export THREADS ?= 8
@@ -76,7 +79,7 @@ export ROUTING_ADJUSTMENTS ?= Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1
 export GRT_REPAIR ?= 1
 export ANTENNA_DIODE ?= sg13g2_antennanp
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-export FINISH_FROM ?= 6_1_eco
+export FINISH_FROM ?= 6_2_eco
 # Bound on the routed ECO's detailed-route iterations (flow/eco.tcl)
 export ECO_ROUTE_ITERATIONS ?= 40
 # Delay cell ahead of an output buffer where the ECO's hold repair leaves an output port
@@ -98,7 +101,7 @@ QUIET := grep --line-buffered -v 'swig/python detected a memory leak'
 SETTINGS := DESIGN NETLIST FUNC_SDC VIEWS SRAM_MASTER TECH_LEF SC_LEF SRAM_LEF FAST_LIBS SETRC_TCL \
             TARGET_UTILIZATION ASPECT_RATIO CORE_MARGIN CHANNEL_WEIGHTS MACRO_HALO \
             CHANNEL_MAX_DENSITY PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL MIN_ROUTING_LAYER \
-            MAX_ROUTING_LAYER SCAN_MAP SCAN_ENABLE_PORT LANE_BAND_REACH LANE_FANOUT_LIMIT PLACE_DENSITY \
+            MAX_ROUTING_LAYER SCAN_MAP SCAN_ENABLE_PORT LANE_BAND_REACH LANE_FANOUT_LIMIT CODE_REPEATERS PLACE_DENSITY \
             SETUP_MARGIN_NS
 
 # Stage timer
@@ -259,14 +262,22 @@ route: $(BUILD)/5_2_route.odb
 $(BUILD)/5_2_route.spef: $(call hash,$(BUILD)/5_2_route.odb flow/extract.tcl) $(HASH)/backend_settings.sha
 	$(call timed,extract,EXTRACT_FROM=5_2_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_3_extract.log)
 
-# Repair on the routed database
+# Repair on the routed database, in two rounds (flow/eco.tcl)
 $(BUILD)/6_1_eco.odb: $(call hash,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(FUNC_SDC) flow/common.tcl \
                         flow/corners.tcl flow/eco.tcl) \
                       $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
-	$(call timed,eco,$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_1_eco.log)
+	$(call timed,eco,ECO_FROM=5_2_route ECO_TO=6_1_eco ECO_ESTIMATE=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_1_eco.log)
+
+$(BUILD)/6_1_eco.spef: $(call hash,$(BUILD)/6_1_eco.odb flow/extract.tcl) $(HASH)/backend_settings.sha
+	$(call timed,extract_eco,EXTRACT_FROM=6_1_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_1_extract.log)
+
+$(BUILD)/6_2_eco.odb: $(call hash,$(BUILD)/6_1_eco.odb $(BUILD)/6_1_eco.spef $(FUNC_SDC) flow/common.tcl \
+                        flow/corners.tcl flow/eco.tcl) \
+                      $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
+	$(call timed,eco_2,ECO_FROM=6_1_eco ECO_TO=6_2_eco ECO_ESTIMATE=0 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_2_eco.log)
 
 .PHONY: eco
-eco: $(BUILD)/6_1_eco.odb
+eco: $(BUILD)/$(FINISH_FROM).odb
 
 # Final database, DEF, netlist and parasitics
 $(BUILD)/final.odb: $(call hash,$(BUILD)/$(FINISH_FROM).odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/finish.tcl) \

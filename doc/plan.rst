@@ -480,6 +480,23 @@ on Metal5 over the macros.
      - Readout queue, response select and skid buffer, every ``rd_``
        register
 
+Each code bit reaches the window and first sum-tree stage of the four lanes
+of a column. Placed on one net, those loads drew the windows and sum trees
+of the four lanes together toward the code register, up to 700 um from their
+bands, and the lanes' own one-cycle paths grew long (runs/011). The flow can
+give every net of the code broadcast one repeater (``sg13g2_buf_2``) for each
+lane that it reaches, which takes over that lane's loads, and hold the
+repeaters fixed in the band while global placement runs (``CODE_REPEATERS``
+= ``fixed``, flow/lanes.py): from 3 to 40 % of the band's length from the
+centre-channel end, in four rows, with the code positions in window order
+from west to east. The code has two cycles to the first stage (the code
+register multicycle in constraints/func.sdc, backed by the testbench
+assertion that the code never changes while the block runs), so the
+repeaters lengthen no single-cycle path. With them each lane's window and
+sum tree stayed in its own band, but the option is not used yet
+(``CODE_REPEATERS`` = ``none``): no run with it has reached global route
+(runs/013).
+
 The ``core_clk`` trunk runs down the centre channel on Metal4 and along each
 band on Metal5, both at double width by a non-default rule, so it crosses no
 macro. The readout output budget gives no credit for the mean clock
@@ -752,6 +769,17 @@ repeater every 250 um from the ``core_clk`` tree buffer whose arrival fits, a
 root buffer beside the registers, leaf buffers of at most eight registers,
 and delay buffers at the root until the registers' mean is within half a
 buffer of the target. Sign-off lists the registers under ``[[timing.offset]]``.
+
+The response clock gate takes the branch's root net, not a leaf buffer. The
+gate and the tree below it add about 0.7 ns, so behind a leaf buffer the
+gated response registers came 0.67 ns after the ungated port registers (1.83
+against 1.16 ns at the aged slow corner) and ``rd_rsp_valid`` missed output
+setup by 0.039 ns (runs/012). On the root net they come one leaf buffer,
+about 0.13 ns, earlier. The gated registers still come about 0.55 ns after
+the ungated ones, so the choice of the branch's source tree buffer, which
+aims at the mean of all port registers, counts that much for the gated share
+(33 of 50 registers); without it the branch of runs/013 V2 came out at a
+mean of 1.81 ns, with the gated registers at 1.97 ns.
 
 Carrier loop
 ~~~~~~~~~~~~

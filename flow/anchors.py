@@ -70,7 +70,10 @@ def read_path(net):
         if not load.isInputSignal() or inst.getMaster().isBlock():
             continue
         gates = []
-        while not is_flop(inst) and len([gate for gate in gates if not is_buffer(gate)]) < 2 and len(gates) < 4:
+        # A buffer that timing-driven global placement kept after the second gate is
+        # followed too (lane 4's A_DOUT[26] in runs/013 V3).
+        while (not is_flop(inst) and len(gates) < 4
+               and (len([gate for gate in gates if not is_buffer(gate)]) < 2 or is_buffer(inst))):
             gates.append(inst)
             outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
             if len(outputs) != 1:

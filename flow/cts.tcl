@@ -521,6 +521,7 @@ if {$readout_target > 0} {
   # Collect the branch's sinks: each ungated register, and the clock gate ahead of a gated one
   # A gated register keeps the tree below its gate, and the gate's clock pin joins the branch.
   set branch_registers {}
+  set gated_registers 0
   set sinks [dict create]
   foreach inst $port_registers {
     set net [[$inst findITerm CLK] getNet]
@@ -555,10 +556,13 @@ if {$readout_target > 0} {
     dict set sinks [$sink getName] $sink
     if {![regexp {^sg13g2_(slgcp|lgcp)_} [[$inst getMaster] getName]]} {
       lappend branch_registers $inst
+      if {$sink ne $inst} {
+        incr gated_registers
+      }
     }
   }
-  puts "readout port registers on the branch: [llength $branch_registers] of [llength $port_registers],\
-    [dict size $sinks] sinks"
+  puts "readout port registers on the branch: [llength $branch_registers] of [llength $port_registers]\
+    ($gated_registers behind a clock gate), [dict size $sinks] sinks"
 
   # Order the sinks along the edge and cluster them by eight
   set sum_x 0
@@ -577,8 +581,12 @@ if {$readout_target > 0} {
 
   # Pick the source tree buffer
   # The branch arrives at the source's output arrival, plus a repeater every
-  # CTS_BUFFER_DISTANCE on the way and the root and leaf buffers. The source whose
-  # estimate is nearest the target is taken.
+  # CTS_BUFFER_DISTANCE on the way and the root and leaf buffers (0.4 ns). A register
+  # behind the response clock gate comes about 0.55 ns after one on a leaf buffer (0.52 ns
+  # in runs/013 V2, 0.57 ns in runs/012 with the gate one leaf lower), and the target is
+  # the mean of both kinds, so the estimate adds that much for the gated share. The source
+  # whose estimate is nearest the target is taken.
+  set gated_share [expr {double($gated_registers) / max(1, [llength $branch_registers])}]
   set spacing [expr {int($::env(CTS_BUFFER_DISTANCE) * 1000)}]
   set root_x [expr {$centre_x - 60000}]
   set root_y $centre_y
@@ -587,7 +595,7 @@ if {$readout_target > 0} {
     set arrival [get_property [get_pins [$inst getName]/X] arrival_max_rise]
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
-    set estimate [expr {$arrival + 0.16 * ($distance / $spacing) + 0.4}]
+    set estimate [expr {$arrival + 0.16 * ($distance / $spacing) + 0.4 + 0.55 * $gated_share}]
     set error [expr {abs($estimate - $readout_target)}]
     if {$best eq "" || $error < [lindex $best 0]} {
       set best [list $error $inst $arrival $estimate $distance]
@@ -629,6 +637,26 @@ if {$readout_target > 0} {
   [$root findITerm X] connect $root_net
   $root setLocation $root_x $root_y
   $root setPlacementStatus PLACED
+  # Clock gates take the root net itself. A gate and the tree below it add about 0.7 ns, so
+  # behind a leaf buffer the gated response registers came 0.67 ns after the ungated ones
+  # (1.83 against 1.16 ns at the aged slow corner), and rd_rsp_valid missed output setup by
+  # 0.039 ns (runs/012). On the root net they come one leaf buffer, about 0.13 ns, earlier.
+  set gate_sinks {}
+  set register_sinks {}
+  foreach item $placed {
+    if {[regexp {^sg13g2_(slgcp|lgcp)_} [[[lindex $item 0] getMaster] getName]]} {
+      lappend gate_sinks [lindex $item 0]
+    } else {
+      lappend register_sinks $item
+    }
+  }
+  foreach gate $gate_sinks {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $root_net
+  }
+  set placed $register_sinks
+  set count [llength $placed]
   set leaf_index 0
   for {set first 0} {$first < $count} {incr first 8} {
     set group [lrange $placed $first [expr {$first + 7}]]
@@ -684,8 +712,8 @@ if {$readout_target > 0} {
     detailed_placement
     incr delay_index
   }
-  puts "readout branch: $leaf_index leaf buffers, $delay_index delay buffers,\
-    register clocks [format %.3f $earliest] to [format %.3f $latest] ns, mean [format %.3f $mean] ns"
+  puts "readout branch: $leaf_index leaf buffers, [llength $gate_sinks] clock gates on the root,\
+    $delay_index delay buffers, register clocks [format %.3f $earliest] to [format %.3f $latest] ns, mean [format %.3f $mean] ns"
   set branch_file [open $::env(REPORTS)/readout_branch.txt w]
   foreach inst $branch_registers {
     puts $branch_file [$inst getName]

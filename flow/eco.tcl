@@ -1,9 +1,16 @@
 # Repair on the routed database
+# Two rounds, each a stage of its own: ECO_FROM is the routed database whose extracted
+# parasitics ECO_FROM.spef are read, ECO_TO the database written. The first round
+# (ECO_ESTIMATE = 1) repairs slews and setup on the extracted parasitics, then slews and
+# hold on the placement estimate; the second (ECO_ESTIMATE = 0) repairs what is left on the
+# parasitics extracted after the first, with no estimate.
 
 source flow/common.tcl
 source flow/corners.tcl
 set_thread_count $::env(THREADS)
-read_db [stage_db 5_2_route]
+set eco_from $::env(ECO_FROM)
+set eco_to $::env(ECO_TO)
+read_db [stage_db $eco_from]
 load_tree_timing 0
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set test_controls [get_ports {scan_en scan_mode}]
@@ -15,13 +22,13 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 
 # Read the routed wires' parasitics, then the constraints again on them
-read_corner_parasitics $::env(BUILD)/5_2_route.spef {slow fast unaged}
+read_corner_parasitics $::env(BUILD)/$eco_from.spef {slow fast unaged}
 read_sdc_strict $::env(FUNC_SDC)
 unset_case_analysis $test_controls
 puts "routed, before repair"
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/6_1_eco_before_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/${eco_to}_before_electrical.rpt
 
 # Note each cell's master and place
 set block [ord::get_db_block]
@@ -42,14 +49,29 @@ foreach inst [$block getInsts] {
 
 # Repair slews, setup and hold on the extracted parasitics
 global_route -start_incremental
-# Keep the weakest buffers out of slew and setup repair
-# The new nets that these repairs make have no parasitics here (EST-0027) and are timed
-# without wire, so a repeater came out as an sg13g2_buf_1 driving five loads over about
-# 340 by 300 um, 2.1 ns of slew at sign-off (runs/012).
+# Repair slews and setup on the extracted parasitics
+# With extracted parasitics the resizer has no estimate of its own: a net that it makes
+# has no wire (EST-0027, "using wire load models", which the kit does not have), and a
+# net that it shortens keeps its old extracted load. The weakest buffers stay out here,
+# since in runs/012 a repeater came out as an sg13g2_buf_1 driving five loads over about
+# 340 by 300 um, 2.1 ns of slew at sign-off.
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp
 unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+
+# Repair slews and hold on the placement estimate (first round)
+# Every net is then timed on one estimate, the new and changed ones included. On the
+# extracted parasitics alone the ECO read the hold of lane 2's B_DIN[0] as met, with its
+# write register's output net at the 160 fF that it had before repair_design split it, and
+# sign-off found -0.127 ns (runs/012). Run on runs/012's routed database, this round left
+# 27 slew pins (worst 1.03 ns) and 10 scan hops at -0.028 ns of hold at the fast corner,
+# which the estimate read as met; the second round repairs them on extracted parasitics
+# (runs/013).
+if {$::env(ECO_ESTIMATE)} {
+  estimate_parasitics -placement
+  repair_design -slew_margin 10
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -max_buffer_percent 5
 
 # Delay the outputs that hold repair left
@@ -161,7 +183,7 @@ if {$new_cells + $changed_cells > 0} {
   }
 }
 puts "eco: $new_cells new cells, $changed_cells resized or moved, [dict size $changed_nets] nets rerouted, $trunk_nets more on the trunk rule"
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/6_1_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/${eco_to}_congestion.rpt
 
 # Route the changed nets and fill the rows again
 # With nothing changed the routed wires stand as they are. The router's passes are
@@ -177,7 +199,7 @@ proc drc_markers {report} {
   return $count
 }
 if {$new_cells + $changed_cells > 0} {
-  set drc_report $::env(REPORTS)/6_1_eco_drc.rpt
+  set drc_report $::env(REPORTS)/${eco_to}_drc.rpt
   detailed_route \
     -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
     -output_drc $drc_report \
@@ -186,7 +208,7 @@ if {$new_cells + $changed_cells > 0} {
 
   # Repair antennas on the rerouted nets
   # The rerouted wires of runs/008 C left 10 nets over the antenna ratio.
-  check_antennas -report_file $::env(REPORTS)/6_1_antennas.rpt
+  check_antennas -report_file $::env(REPORTS)/${eco_to}_antennas.rpt
   for {set round 1} {$round <= 3} {incr round} {
     set violations [ant::antenna_violation_count]
     puts "eco: antenna violations $violations before round $round"
@@ -199,16 +221,16 @@ if {$new_cells + $changed_cells > 0} {
       -output_drc $drc_report \
       -verbose 1
     puts "eco: [drc_markers $drc_report] routing markers after antenna round $round"
-    check_antennas -report_file $::env(REPORTS)/6_1_antennas.rpt
+    check_antennas -report_file $::env(REPORTS)/${eco_to}_antennas.rpt
   }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 check_supplies
-check_antennas -report_file $::env(REPORTS)/6_1_antennas.rpt
-write_db [stage_db 6_1_eco]
+check_antennas -report_file $::env(REPORTS)/${eco_to}_antennas.rpt
+write_db [stage_db $eco_to]
 
 # Report, with the placement estimate on the new nets
 set_case_analysis 0 $test_controls
-report_stage 6_1_eco
+report_stage $eco_to

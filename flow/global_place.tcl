@@ -22,6 +22,16 @@ global_connect
 # Place from the lane seeds
 global_placement -skip_initial_place -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# Release the code broadcast repeaters that the lane seeds held in their bands
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match code_rep_* [$inst getName]] && [$inst getPlacementStatus] ne "PLACED"} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "code broadcast repeaters released: $released"
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max

@@ -173,4 +173,99 @@ for inst in block.getInsts():
     seeded_cells += 1
 print(f"seeded {seeded_cells} cells")
 
+# Code broadcast repeaters
+# Each code bit reaches the window and first sum-tree stage of the four lanes of a side.
+# Placed on one net, those loads drew the windows and sum trees of the four lanes together
+# toward the code register, up to 700 um from their bands (runs/011). Each net of the code
+# broadcast gets one repeater for each lane that it reaches, which takes over that lane's
+# loads and is held in the lane's band, in order of code position along the band, while
+# global placement runs (CODE_REPEATERS = fixed; free leaves it to move, none inserts none,
+# the default until a run with repeaters reaches global route, runs/013). The code has two
+# cycles to the first stage (the constraints' code register multicycle).
+mode = os.environ.get("CODE_REPEATERS", "none")
+if mode not in ("fixed", "free", "none"):
+    sys.exit(f"ERROR: CODE_REPEATERS {mode} is not fixed, free or none")
+repeaters = 0
+if mode != "none":
+    repeater_master = tech.getDB().findMaster("sg13g2_buf_2")
+    passthrough = re.compile(r"^sg13g2_(buf|inv)_")
+    code_flop = re.compile(r"^u_regs\.u_code_(west|east)\.code_(nz|sgn)\\?\[(\d+)\\?\]")
+    groups = {}
+    supplies = {}
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is not None:
+                    supplies[iterm.getMTerm().getName()] = iterm.getNet()
+            if len(supplies) >= 2:
+                break
+
+    def walk(net, key, depth):
+        for iterm in list(net.getITerms()):
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            if passthrough.match(inst.getMaster().getName()):
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        walk(output.getNet(), key, depth + 1)
+                continue
+            lane = lane_of.get(inst.getName())
+            if lane is not None:
+                groups.setdefault((lane, key, depth, net.getName()), (net, []))[1].append(iterm)
+
+    for inst in list(block.getInsts()):
+        found = code_flop.match(inst.getName())
+        if found:
+            q = inst.findITerm("Q")
+            if q is not None and q.getNet() is not None:
+                walk(q.getNet(), (int(found.group(3)), found.group(2) == "sgn"), 0)
+    if not groups:
+        sys.exit("ERROR: no code broadcast loads found")
+    for lane in range(8):
+        keys = sorted(key for key in groups if key[0] == lane)
+        if not keys:
+            sys.exit(f"ERROR: lane {lane} has no code broadcast loads")
+        x0, y0, x1, y1, orient = bands[lane]
+        # The inner end of the band, beside the centre channel, where the plan puts the
+        # window, tap gates and sum trees: from 3 to 40 % of the band's length from that end
+        # and the middle three fifths of its height, in four rows. The samples come from the
+        # west channel, so the window's first entry, which meets the last code position,
+        # is at the west end of the area and the code positions fall towards the east.
+        # Spread over the middle three fifths of the band instead, lane 0's second sum-tree
+        # stage missed by 0.80 ns after placement (runs/013 V2).
+        rows_n = 4
+        cols_n = (len(keys) + rows_n - 1) // rows_n
+        length = x1 - x0
+        if x1 <= centre:
+            left, right = x1 - length * 40 // 100, x1 - length * 3 // 100
+        else:
+            left, right = x0 + length * 3 // 100, x0 + length * 40 // 100
+        low, high = y0 + (y1 - y0) // 5, y1 - (y1 - y0) // 5
+        keys.sort(key=lambda key: (-key[1][0], key[1][1], key[2], key[3]))
+        for index, key in enumerate(keys):
+            net, loads = groups[key]
+            column, row = divmod(index, rows_n)
+            if column % 2:
+                row = rows_n - 1 - row
+            x = left + (right - left) * (2 * column + 1) // (2 * cols_n)
+            y = low + (high - low) * (2 * row + 1) // (2 * rows_n)
+            name = f"code_rep_{lane}_{repeaters}"
+            repeater = odb.dbInst.create(block, repeater_master, name)
+            out_net = odb.dbNet.create(block, f"{name}_x")
+            for load in loads:
+                load.disconnect()
+                load.connect(out_net)
+            repeater.findITerm("A").connect(net)
+            repeater.findITerm("X").connect(out_net)
+            for pin, supply in supplies.items():
+                repeater.findITerm(pin).connect(supply)
+            row = min(all_rows, key=lambda row: abs(row.getBBox().yMin() - y))
+            repeater.setOrient(row.getOrient())
+            repeater.setLocation(x - (x - row.getBBox().xMin()) % row.getSite().getWidth(), row.getBBox().yMin())
+            repeater.setPlacementStatus("FIRM" if mode == "fixed" else "PLACED")
+            repeaters += 1
+    print(f"code broadcast repeaters ({mode}): {repeaters}, "
+          f"{sum(len(loads) for _, loads in groups.values())} loads")
+
 design.writeDb(f"{build}/2_lanes.odb")
