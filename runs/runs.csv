@@ -26,3 +26,8 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 011-E4,E1 with the code loads detached during global placement,global route,,,,overflow,not run,,,lane windows compact and met at the clock tree stage (-1.30 loop_ki to loop_freq); global route overflow after 50 iterations; stopped
 012-clean (bd6a046),bd6a046,signoff (clean make signoff),-0.81,-6.00,-0.127,0,DRC pass; LVS and routing pass,1109224,149141,SIGNOFF FAIL: lane 2 window paths only; crossings failed on the stitching (fixed in 580b391); 128 slew pins after the ECO
 012-eco-rerun,eco.tcl without buf_1 and buf_2 on runs/012 route,signoff electrical and slack only,-0.819,-7.89,-0.087,0,not run,,149067,slew pins 128 -> 60 (worst 2.146 -> 1.119 ns); capacitance miss gone
+013-V2,c6e2f4d lanes.py with repeaters held over the middle of the band,clock trees,-2.926,-19.48,-0.071,not run,not run,,65376,lanes in their bands; lane 0 second sum-tree stage; stopped
+013-V2b,c6e2f4d lanes.py with repeaters free,detailed placement,-0.44,-2.13,-0.45,not run,not run,,61230,lanes still interleave; stopped
+013-V3,c6e2f4d lanes.py with repeaters held at the inner end,detailed placement,-2.37,-6.27,-0.59,not run,not run,,,rebuffer chain of 46 in the carrier loop (-0.47 without the chains); clock tree stage crashed in repair_design after chain removal
+013-B0,runs/012 anchored database with c6e2f4d clock tree,clock trees,-0.270,-5.27,-0.063,not run,not run,,63163,readout gated registers 0.115 ns earlier; global route stopped on chain removal (GRT-0267)
+013-eco-rounds,c6e2f4d eco.tcl (two rounds) on runs/012 route,signoff electrical and slack only,-0.758,,met,0,not run,,,hold met; slew pins 128 -> 13 (worst 1.684 ns at antenna diodes); output setup -0.047 ns
