@@ -76,8 +76,17 @@ not reached global route:
   removed, both with ``remove_buffers`` and with deleting the cells by odb.
   In B0 (below), removing chains inside incremental global routing stopped
   the stage with GRT-0267 (disconnected segments). Chain removal is not in
-  c6e2f4d, and the repeaters stay off (``CODE_REPEATERS`` = ``none``) until a
-  run with them reaches global route.
+  c6e2f4d, and the repeaters stay off (``CODE_REPEATERS`` = ``none``).
+- V4 ran V3's stitched database through the c6e2f4d flow, without chain
+  removal, on four threads beside runs/014. After the clock tree stage setup
+  was -2.26 ns on the loop's integrator path (``u_regs.loop_ki[0]`` to
+  ``u_loop.loop_freq[7]``) and -1.50 ns on lane 0's second sum-tree stage,
+  and global route stopped with congestion (GRT-0116) after the repair round.
+  This is what runs/011 E4 showed with the code loads detached: with the
+  lanes held apart, the register file and the loop move and the code wires
+  crowd the channels. Repeaters alone do not fix the lanes' placement; the
+  centre logic needs a plan of its own (placement region or seeds for the
+  loop and register file, and room for the broadcast in the channels).
 
 Readout branch: B0
 ------------------
@@ -145,7 +154,7 @@ ECO's own antenna repair gave diodes after its slew repair (worst
 What was not done
 -----------------
 
-No run with the code repeaters reached global route. The rebuffer chains are
+No run with the code repeaters passed global route. The rebuffer chains are
 found, not fixed. The readout branch cannot reach the plan's 1.5 ns mean from
 the present tree. The ECO's antenna diodes are not followed by a slew repair.
 Nothing here ran DRC or LVS.

@@ -31,3 +31,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 013-V3,c6e2f4d lanes.py with repeaters held at the inner end,detailed placement,-2.37,-6.27,-0.59,not run,not run,,,rebuffer chain of 46 in the carrier loop (-0.47 without the chains); clock tree stage crashed in repair_design after chain removal
 013-B0,runs/012 anchored database with c6e2f4d clock tree,clock trees,-0.270,-5.27,-0.063,not run,not run,,63163,readout gated registers 0.115 ns earlier; global route stopped on chain removal (GRT-0267)
 013-eco-rounds,c6e2f4d eco.tcl (two rounds) on runs/012 route,signoff electrical and slack only,-0.758,,met,0,not run,,,hold met; slew pins 128 -> 13 (worst 1.684 ns at antenna diodes); output setup -0.047 ns
+013-V4,V3 stitched database with c6e2f4d flow,global route,-2.257,-41.40,-0.099,congestion (GRT-0116),not run,,66596,setup after the clock tree stage: loop_ki to loop_freq -2.26 and lane 0 second sum-tree stage -1.50; global route stopped with congestion
