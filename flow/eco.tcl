@@ -131,6 +131,11 @@ if {[llength $padded] > 0} {
 }
 detailed_placement
 check_placement -verbose
+# Drop the padding once legalized: the fillers placed later may abut these cells, and the
+# final check_placement then failed its padding check on one of them (runs/014).
+if {[llength $padded] > 0} {
+  set_placement_padding -instances $padded -left 0 -right 0
+}
 foreach inst $held {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
