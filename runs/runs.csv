@@ -32,3 +32,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 013-B0,runs/012 anchored database with c6e2f4d clock tree,clock trees,-0.270,-5.27,-0.063,not run,not run,,63163,readout gated registers 0.115 ns earlier; global route stopped on chain removal (GRT-0267)
 013-eco-rounds,c6e2f4d eco.tcl (two rounds) on runs/012 route,signoff electrical and slack only,-0.758,,met,0,not run,,,hold met; slew pins 128 -> 13 (worst 1.684 ns at antenna diodes); output setup -0.047 ns
 013-V4,V3 stitched database with c6e2f4d flow,global route,-2.257,-41.40,-0.099,congestion (GRT-0116),not run,,66596,setup after the clock tree stage: loop_ki to loop_freq -2.26 and lane 0 second sum-tree stage -1.50; global route stopped with congestion
+014-clean (c6e2f4d; ECO from ea6785b),c6e2f4d,signoff (clean make signoff; ECO onward at ea6785b),-0.944,-7.83,0.028,0,DRC pass; LVS and routing pass,1113800,149227,SIGNOFF FAIL: lane 2 window paths; hold and readout outputs met; crossings pass; 20 slew pins (ECO delay cell on a long net)

@@ -11,7 +11,7 @@ AEC-Q100 grade 2.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the clean run of bd6a046 (runs/012): two columns of four SRAMs with
+The picture shows the clean run of c6e2f4d (runs/014): two columns of four SRAMs with
 the logic between and beside them. The lanes' logic is not yet held in the bands at
 their macros' pin edges (see Open). doc/images/placed.png shows the placement alone.
 
@@ -24,36 +24,33 @@ off**: the release run, a clean-checkout `make signoff` of that commit
 after three routed attempts (runs/005, runs/007 with runs/008, runs/010),
 with the best figure of that run and its cause in runs/010.
 
-Since the release, two more routed runs have been made. runs/011 routed the
-per-corner wire capacitance and the window clock gates (6435458), and
-runs/012 is a clean-checkout `make signoff` of bd6a046, which adds the carrier
-loop's mapping, the shift-mode crossing exceptions, leaf buffers for lone
-clock registers and a wider ECO hold margin. runs/012 ends in SIGNOFF FAIL
-with setup missed by 0.81 ns, all on lane 2's window paths, whose cause is the
-lanes' placement (runs/011). The figures in the table are from runs/012
-(commit bd6a046) unless named. Commit 580b391, after it, fixes the scan
-stitching that failed its crossings check; that fix has not been routed.
+The latest routed run is runs/014: `make signoff` in a fresh clone of c6e2f4d
+with an empty `build/` and HOME, `THREADS=11`. It stopped in the first ECO
+round on a placement padding check; ea6785b fixes that, and the same build
+went on from the ECO (`THREADS=14`, nothing before the ECO rerun). It ends in
+SIGNOFF FAIL: setup is missed by 0.944 ns, all on lane 2's window paths, whose
+cause is the lanes' placement (runs/011, runs/013), and 20 slew pins remain.
+Hold and the readout outputs are met, and the crossings pass. The figures in
+the table are from runs/014 (commit c6e2f4d, ECO from ea6785b) unless named.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| sustained sample rate, `bench_msps` >= 998.4 | 998.4 | signoff, runs/012, bd6a046 |
-| 64-lag window while accumulating, `bench_window_cycles` <= 1500 | 712 | signoff, runs/012, bd6a046 |
-| coverage, 90 % of lines and branches | passes | signoff, runs/012, bd6a046 |
-| mutants | bars met; survivors: `s4_valid` and `s2_ref_load` reset removal (unobservable, see Open) | signoff, runs/012, bd6a046 |
-| setup slack, aged slow corner | -0.81 ns, 35 endpoints, lane 2 window paths (open) | signoff, runs/012, bd6a046 |
-| readout outputs, no credit for clock latency | setup -0.039 ns at `rd_rsp_valid`, 4 outputs (open); hold met | signoff, runs/012, bd6a046 |
-| hold, both modes, all corners | -0.127 ns (unaged slow), -0.073 ns (fast) at one SRAM input, lane 2 `B_DIN[0]` (open) | signoff, runs/012, bd6a046 |
-| clock slew | 37 ps at typical (limit 150 ps); every clock pin within 0.3 ns | signoff and transition report, runs/012 |
-| data slew, capacitance, fanout | 128 slew pins over 0.6 ns, worst 2.146 ns, one pin at 320 fF (open) | signoff, runs/012, bd6a046 |
-| SRAM input hold | one input misses (row above); SRAM clocks 0.69 ns before the register mean | signoff and clock report, runs/012 |
-| static IR drop within 3 % per rail | passes | signoff, runs/012, bd6a046 |
-| DRC, LVS, routing, parasitics, antenna | pass (DRC 2,334 s) | signoff, runs/012, bd6a046 |
-| clock domain crossings | fail: chain 0's adc_clk segment ended on a synchronizer's first stage ahead of its lockup; fixed in 580b391, not routed (open) | signoff, runs/012, bd6a046 |
-| scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, chains end on flops with a reset | scan report, runs/010 |
+| sustained sample rate, `bench_msps` >= 998.4 | 998.4 | signoff, runs/014, c6e2f4d |
+| 64-lag window while accumulating, `bench_window_cycles` <= 1500 | 712 | signoff, runs/014, c6e2f4d |
+| coverage, 90 % of lines and branches | passes | signoff, runs/014, c6e2f4d |
+| mutants | bars met; survivors: `s4_valid` and `s2_ref_load` reset removal (unobservable, see Open) | signoff, runs/014, c6e2f4d |
+| setup slack, aged slow corner | -0.944 ns, 30 endpoints, lane 2 window paths (open) | signoff, runs/014, c6e2f4d/ea6785b |
+| readout outputs, no credit for clock latency | setup and hold met | signoff, runs/014, c6e2f4d/ea6785b |
+| hold, both modes, all corners | met | signoff, runs/014, c6e2f4d/ea6785b |
+| data slew, capacitance, fanout | 20 slew pins over 0.6 ns, worst 1.6 ns on one net that a delay cell drives (open); capacitance and fanout met | signoff, runs/014, c6e2f4d/ea6785b |
+| clock slew and clock skew at port registers | pass: 39 ps at typical (limit 150 ps), port registers within 0.167 ns of the mean; core_clk skew 0.92 ns | signoff, runs/014, c6e2f4d/ea6785b |
+| clock domain crossings | pass | signoff, runs/014, c6e2f4d |
+| DRC, LVS, routing, parasitics, antenna, IR, power | pass: DRC (0 violations, 2,674 s), LVS, routing, parasitics, antenna, IR (0.19 %), power 141.8 mW on the workload | signoff, runs/014, c6e2f4d/ea6785b |
+| scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, shift run of every chain passes | scan report, runs/014 |
 | carrier loop within six cycles | 6 (`make loop-cycles`) | runs/010 |
-| trunk on Metal4 and Metal5 at double width | 2,514.8 um of 145,814.2 um off layer in 183 nets (open) | trunk report, runs/012 |
-| four-state, final netlist | passes, `scan_out` included | fourstate, runs/010 |
-| power on the workload | 141.5 mW | signoff, runs/012, bd6a046 |
+| trunk on Metal4 and Metal5 at double width | 3,711.3 um off layer in 193 of 362 nets; none below double width (open) | trunk report, runs/014 |
+| transitions, data 0.6 ns and clock 0.3 ns | 14 data pins over 0.6 ns (worst 1.442 ns, the slew net above) and 4 clock pins over 0.3 ns (worst 0.307 ns) at the aged slow corner (open) | transition report, runs/014 |
+| four-state, final netlist | passes, `scan_out` included (runs/010); the runs/014 run was still going at this commit | fourstate |
 | hand-off models against flat timing | within 1.1 ps at four corners | handoff-check, runs/010 |
 
 ### RTL freeze
@@ -90,43 +87,44 @@ corrected planned size is 44,200 cells (doc/plan.rst, Size).
 - Carrier loop, FIFO read word and typical clock slew: the loop is mapped
   with the platform's ABC script, shift mode skips hold into the crossings'
   capture registers, and lone clock registers get leaf buffers (bd6a046);
-  all three pass in runs/012.
+  all three pass in runs/012 and runs/014.
+- Crossings: scan stitching ends no head segment on a synchronizer's first
+  stage (580b391); passes in runs/014.
+- Hold, both modes, every corner: the routed ECO runs in two rounds, the
+  first with the placement estimate for the nets that it makes, the second on
+  parasitics extracted after the first (c6e2f4d); met in runs/014.
+- Readout outputs: the response clock gate takes the readout branch's root
+  net, 0.115 ns earlier at the tree stage (c6e2f4d); output setup and hold are
+  met in runs/014.
 - CI: function checks beside the flow through global placement and stitching,
   floorplan and scan checks there, `signoff run --early`; a dry run of
-  `.ci/run` on a fresh clone of 580b391 with an empty HOME passed in 1,423 s
-  (`THREADS=4`, beside the runs/012 clean run).
+  `.ci/run` on a fresh clone of c6e2f4d with an empty HOME passed in 1,693 s
+  (`THREADS=4`, beside the runs/014 clean run).
 
 ### Open
-- Setup (-0.81 ns, runs/012): lane 2 window registers to the first sum-tree
+- Setup (-0.944 ns, runs/014): lane 2 window registers to the first sum-tree
   stage. Global placement draws the windows and sum trees of the four lanes
   of a side together toward the code register copy that they share, far from
-  their bands, and the repair buffers of these paths land up to 150 um away
-  (runs/011). Disconnecting the code loads during global placement kept each
-  lane compact and its window paths met at the clock tree stage, but moved
-  the register file and loop apart (-1.30 ns on the loop's integrator path)
-  and overflowed global route (runs/011 E4). Lane regions made the placer
-  diverge (E3). The next step is a placement plan for the code broadcast and
-  the centre logic together.
-- Readout: four outputs miss setup by up to 0.039 ns. The readout branch
-  registers arrive 0.28 ns before the core mean, and shift-mode output hold
-  repair puts delay cells on their Q nets (runs/011); the shift-mode output
-  hold of the readout port needs a decision.
-- Hold: one SRAM data input of lane 2 (-0.127 ns unaged slow), which the ECO
-  read as met.
-- Slew and capacitance: the routed ECO's repair_design times its new nets
-  without wire (EST-0027) and gave a net of five loads over about 340 by
-  300 um an `sg13g2_buf_1`; 128 pins over 0.6 ns, worst 2.146 ns (runs/012).
-  The ECO now keeps `sg13g2_buf_1` and `sg13g2_buf_2` out of slew and setup
-  repair; rerun on runs/012's routed database, that left 60 pins, worst
-  1.119 ns, and no capacitance miss, with setup at -0.819 ns (electrical and
-  slack groups only; not a clean run).
-- Crossings: fixed in the stitching (580b391) and checked on runs/012's
-  anchored database only.
-- Trunk wire off Metal4 and Metal5 at pin escapes, local connections and
-  jogs (2,514.8 um in 183 nets); core_clk skew 0.97 ns at the aged slow
-  corner.
-- Transition report: 120 data pins above 0.6 ns (runs/012), the same nets as
-  the slew row.
+  their bands (runs/011). Lane regions made the placer diverge (runs/011 E3).
+  Detaching the code loads during placement (E4) and holding a code repeater
+  per lane and code bit in each band (runs/013 V2 to V4, `CODE_REPEATERS`,
+  off) both kept each lane in its band, but moved the register file and the
+  carrier loop (-1.30 and -2.26 ns on the loop's integrator path after the
+  tree) and congested global route. The next step is a placement plan for the
+  centre logic together with the repeaters.
+- Slew: 20 pins over 0.6 ns, worst 1.6 ns (runs/014). The ECO's hold repair
+  turns a fanout buffer into an `sg13g2_dlygate4sd3_1` that drives a long
+  net of eight loads, and times the nets that it makes without wire. Next:
+  a slew repair after hold repair in the second round.
+- Rebuffer chains: `repair_timing` strings up to 46 `sg13g2_buf_1` rebuffer
+  cells in series (runs/013 V3; up to 9 in runs/012). Removing them fixed
+  the path, but the next stage crashed (signal 11 in `repair_design`) or global
+  route stopped (GRT-0267); not in the flow.
+- Readout branch: the plan's 1.5 ns mean cannot be reached from the present
+  tree (1.817 ns at the tree stage, from the earliest tree buffer); the outputs
+  meet their budget regardless in runs/014.
+- 3,711.3 um off layer in 193 of 362 nets; none below double width (open)_OPEN
+- 14 data pins over 0.6 ns (worst 1.442 ns, the slew net above) and 4 clock pins over 0.3 ns (worst 0.307 ns) at the aged slow corner (open)_OPEN
 - Mutants `s4_valid` and `s2_ref_load` reset removal survive: each register
   reloads every cycle from a reset register while the clock runs in reset, so
   no legal test shows them.
@@ -146,7 +144,7 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 |---|---|
 | `make place` | derives the aged views, synthesizes and places into build/cir/ |
 | `make finish gds` | continues through clock trees, routing and fill to build/cir/final.odb, .def, .v, .spef and final.gds |
-| `make eco` | repairs slew, setup and hold on the routed database's extracted parasitics |
+| `make eco` | repairs slew, setup and hold on the routed database in two rounds: on its extracted parasitics and the placement estimate, then on the parasitics extracted after the first round |
 | `make signoff` | rebuilds everything, runs `signoff run signoff/cir.toml` and then every project script (`make -k`) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan-report scan-shift` | traces the eight chains and flushes a pattern through each in `shift` |
