@@ -102,7 +102,7 @@ exceptions=41 excepted_endpoints=4382 max_delays_ns=91.34 multicycles=3``
    * - record
      - failed on ``hold_slack_ns`` (0.028 against runs/012's recorded -0.127)
      - runs/signoff.csv held runs/012's figures; rewritten from this build
-       afterwards with ``signoff run --record``
+       afterwards with ``signoff run --only bench,design,size,slack,power,routing,constrained,exceptions,record --record`` on this build, with the updated pending rows (slack then open only on setup)
    * - everything else
      - pass: design, size, bench, structure, placement, equiv, grid, coverage,
        antenna, parasitics, corners, macros, power (141.8 mW), constrained,
@@ -114,8 +114,7 @@ exceptions=41 excepted_endpoints=4382 max_delays_ns=91.34 multicycles=3``
 Project scripts
 ---------------
 
-Read from make's log while the scripts ran; the four-state run, the loop
-cycle count and the hand-off were not finished when this was written.
+Read from make's log; the hand-off was not finished when this was written.
 
 - Floorplan and scan checks: pass (utilization 51.88 % at the floorplan stage,
   outline ratio 1.5000).
@@ -128,7 +127,10 @@ cycle count and the hand-off were not finished when this was written.
 - Transition report: FAIL, 14 data pins above 0.6 ns at the aged slow corner
   (worst 1.442 ns at ``ANTENNA_350/A``) and 4 clock pins above 0.3 ns (worst
   0.307 ns at ``clkbuf_leaf_622_core_clk_regs/A``); 8 and 3 unaged.
-- Each script's fault target rejected its damaged input.
+- Four-state: passes on the RTL and on build/cir/final.v (no unknown control
+  output after reset, ``scan_out`` included).
+- Loop cycles: 6 on the RTL.
+- Each script's fault target that ran rejected its damaged input.
 
 What was not done
 -----------------

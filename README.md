@@ -47,10 +47,10 @@ the table are from runs/014 (commit c6e2f4d, ECO from ea6785b) unless named.
 | clock domain crossings | pass | signoff, runs/014, c6e2f4d |
 | DRC, LVS, routing, parasitics, antenna, IR, power | pass: DRC (0 violations, 2,674 s), LVS, routing, parasitics, antenna, IR (0.19 %), power 141.8 mW on the workload | signoff, runs/014, c6e2f4d/ea6785b |
 | scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, shift run of every chain passes | scan report, runs/014 |
-| carrier loop within six cycles | 6 (`make loop-cycles`) | runs/010 |
+| carrier loop within six cycles | 6 (`make loop-cycles`) | runs/014 |
 | trunk on Metal4 and Metal5 at double width | 3,711.3 um off layer in 193 of 362 nets; none below double width (open) | trunk report, runs/014 |
 | transitions, data 0.6 ns and clock 0.3 ns | 14 data pins over 0.6 ns (worst 1.442 ns, the slew net above) and 4 clock pins over 0.3 ns (worst 0.307 ns) at the aged slow corner (open) | transition report, runs/014 |
-| four-state, final netlist | passes, `scan_out` included (runs/010); the runs/014 run was still going at this commit | fourstate |
+| four-state, final netlist | passes on RTL and final netlist, `scan_out` included | fourstate, runs/014 |
 | hand-off models against flat timing | within 1.1 ps at four corners | handoff-check, runs/010 |
 
 ### RTL freeze
