@@ -52,6 +52,9 @@ export LANE_FANOUT_LIMIT ?= 24
 # Code broadcast repeaters held in the lane bands during global placement (flow/lanes.py):
 # none, fixed or free. Not used: see runs/013.
 export CODE_REPEATERS ?= none
+# Both code register copies held in the centre channel during global placement: centre or
+# free (flow/lanes.py). Not used: see runs/015.
+export CODE_REGISTER_PLACE ?= free
 export PLACE_DENSITY ?= 0.60
 export SETUP_MARGIN_NS ?= 0.0
 export THREADS ?= 8
@@ -66,6 +69,8 @@ export CTS_CLUSTER_SIZE ?= 8
 export CTS_CLUSTER_DIAMETER ?= 100
 export CTS_BUFFER_DISTANCE ?= 250
 export CTS_DELAY_BUFFER_DERATE ?= 1.0
+# Leaf buffer of the tree builder's sink clusters; empty leaves the choice to the builder
+export CTS_SINK_BUFFER ?=
 export HOLD_MARGIN_NS ?= 0.03
 # The routed ECO repairs hold to a wider margin: at 0.03 ns its own report left the fast corner
 # at +0.013 ns where sign-off read -0.023 ns (runs/011), and -0.007 ns in runs/010
@@ -89,7 +94,7 @@ export DENSITY_FILL ?= 1
 export METAL_FILL_RULES ?= $(BUILD)/fill_rules.json
 export RCX_RULES ?= $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 BACKEND_SETTINGS := UNAGED_LIBS MIN_CLOCK_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
-                    CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_DELAY_BUFFER_DERATE HOLD_MARGIN_NS ECO_HOLD_MARGIN_NS SRAM_CLOCK_ADVANCE_NS SRAM_HOLD_AT_PINS \
+                    CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_DELAY_BUFFER_DERATE CTS_SINK_BUFFER HOLD_MARGIN_NS ECO_HOLD_MARGIN_NS SRAM_CLOCK_ADVANCE_NS SRAM_HOLD_AT_PINS \
                     READOUT_CLOCK_INSERTION_NS TRUNK_MIN_WIDTH \
                     TRUNK_MIN_SPACING ROUTING_ADJUSTMENTS GRT_REPAIR ANTENNA_DIODE FILL_CELLS \
                     ECO_ROUTE_ITERATIONS OUTPUT_HOLD_CELL DENSITY_FILL METAL_FILL_RULES RCX_RULES
@@ -101,7 +106,7 @@ QUIET := grep --line-buffered -v 'swig/python detected a memory leak'
 SETTINGS := DESIGN NETLIST FUNC_SDC VIEWS SRAM_MASTER TECH_LEF SC_LEF SRAM_LEF FAST_LIBS SETRC_TCL \
             TARGET_UTILIZATION ASPECT_RATIO CORE_MARGIN CHANNEL_WEIGHTS MACRO_HALO \
             CHANNEL_MAX_DENSITY PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL MIN_ROUTING_LAYER \
-            MAX_ROUTING_LAYER SCAN_MAP SCAN_ENABLE_PORT LANE_BAND_REACH LANE_FANOUT_LIMIT CODE_REPEATERS PLACE_DENSITY \
+            MAX_ROUTING_LAYER SCAN_MAP SCAN_ENABLE_PORT LANE_BAND_REACH LANE_FANOUT_LIMIT CODE_REPEATERS CODE_REGISTER_PLACE PLACE_DENSITY \
             SETUP_MARGIN_NS
 
 # Stage timer

@@ -219,3 +219,61 @@ proc check_supplies {} {
   }
   puts "supply pins connected, grid checked"
 }
+
+# Repair setup without rebuffering
+# repair_timing's rebuffering (its buffer move) strung up to 46 sg13g2_buf_1 cells in
+# series, each with one load and about 0.13 ns of delay, inside the carrier loop and on
+# lane 0's second sum-tree stage (runs/013 V3 and V4: -2.26 ns after the clock tree stage
+# on u_regs.loop_ki[0] to u_loop.loop_freq[7]). With sg13g2_buf_1 barred it strung 42
+# sg13g2_buf_2 cells within 50 um instead (runs/015 V5). Removing the chains afterwards
+# left databases that crashed the next stage (runs/013), so setup is repaired with the
+# other moves only: buffer removal, sizing, pin swaps, cloning and load splitting. Long
+# wires are buffered by repair_design. The chains that remain are counted and listed.
+proc repair_setup {args} {
+  repair_timing -setup -sequence "unbuffer,sizeup,swap,clone,split" {*}$args
+  report_buffer_chains
+}
+
+# Count series chains of three or more single-load buffers made by timing repair
+proc report_buffer_chains {} {
+  set block [ord::get_db_block]
+  set links [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set out [$inst findITerm X]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$out getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      dict set links [$inst getName] [[lindex $loads 0] getName]
+    }
+  }
+  set heads [dict keys $links]
+  foreach next [dict values $links] {
+    set heads [lsearch -all -inline -not -exact $heads $next]
+  }
+  set chains 0
+  set longest 0
+  foreach head $heads {
+    set length 1
+    set name $head
+    while {[dict exists $links $name]} {
+      set name [dict get $links $name]
+      incr length
+    }
+    if {$length >= 3} {
+      incr chains
+      puts "buffer chain of $length from $head"
+    }
+    set longest [expr {max($longest, $length)}]
+  }
+  puts "buffer chains of three or more: $chains, longest $longest"
+}

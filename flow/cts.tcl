@@ -41,7 +41,11 @@ proc remove_loadless_clock_buffers {block} {
 # Leaf clusters hold at most 8 sinks, the kit's fanout limit. The trees get no rule of the
 # tree builder's own, since repair after the tree fails on its rules. The trunk rule is
 # assigned once repair is done.
-clock_tree_synthesis \
+set sink_buffer_args {}
+if {[info exists ::env(CTS_SINK_BUFFER)] && $::env(CTS_SINK_BUFFER) ne ""} {
+  set sink_buffer_args [list -sink_clustering_buffer $::env(CTS_SINK_BUFFER)]
+}
+clock_tree_synthesis {*}$sink_buffer_args \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable \
@@ -739,7 +743,7 @@ unset_case_analysis $test_controls
 
 # Repair slews, then setup on the aged slow view
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp
+repair_setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp
 detailed_placement
 
 # Repair hold at every corner
@@ -796,7 +800,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp
+repair_setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose

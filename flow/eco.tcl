@@ -54,11 +54,21 @@ global_route -start_incremental
 # has no wire (EST-0027, "using wire load models", which the kit does not have), and a
 # net that it shortens keeps its old extracted load. The weakest buffers stay out here,
 # since in runs/012 a repeater came out as an sg13g2_buf_1 driving five loads over about
-# 340 by 300 um, 2.1 ns of slew at sign-off.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# 340 by 300 um, 2.1 ns of slew at sign-off. The delay cells stay out too: with the two
+# buffers barred, runs/014's second round split a fanout net with sg13g2_dlygate4sd3_1
+# cells (fanout33256 and fanout33257), each driving eight loads up to 300 um away, 1.6 ns
+# of slew at sign-off.
+# Setup is repaired by sizing alone. Sizing keeps every net, so the extracted parasitics
+# stay true; a swapped pin, a new buffer, a removed buffer or a cloned gate leaves nets
+# whose extracted network no longer matches their pins. In runs/014's second round the
+# resizer read -0.895 to -0.172 ns after 26 resized cells and 76 pin swaps, and sign-off
+# then read -0.944 ns. Sizing alone read -0.792 ns on the same database (runs/015).
+set eco_barred {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use $eco_barred
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp
-unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp \
+  -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+unset_dont_use $eco_barred
 
 # Repair slews and hold on the placement estimate (first round)
 # Every net is then timed on one estimate, the new and changed ones included. On the
@@ -110,6 +120,68 @@ foreach bterm [$block getBTerms] {
     puts "[$bterm getName]: $added delay cells, hold [get_property $port slack_min], setup [get_property $port slack_max]"
   }
 }
+
+# Buffer the nets whose slew is still over the limit
+# repair_design on extracted parasitics cannot split a net's wire, so a weak driver on a
+# long net keeps its slew: runs/014 ended with sg13g2_a21oi_2 _40668_ on 177 um (0.66 ns),
+# sg13g2_buf_2 place29018 on lane 2's B_DIN[17] (0.65 ns) and a sg13g2_buf_4 on eight
+# loads (0.62 ns), which both rounds' repair_design left. Each such net gets an
+# sg13g2_buf_8 beside its driver that takes over all its loads: the driver then sees
+# one input, and the buffer the wire. Clock nets are left to the tree.
+proc buffer_slow_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes slow
+  set report [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "buffer_slow_nets: no pin or port $name"
+    }
+    if {[sta::is_clock $pin]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name sta_net} $nets {
+    set net [sta::sta_to_db_net $sta_net]
+    if {$net eq "NULL" || $net eq ""} {
+      error "buffer_slow_nets: net $name not in the database"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$net getSigType] eq "CLOCK"} {
+      puts "eco: slew on $name left (driven by a port or a clock net)"
+      continue
+    }
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set buffer eco_slew_[incr ::eco_slew_count]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net -location [list $x $y] \
+      -buffer_name $buffer -net_name $buffer
+    puts "eco: $buffer on $name (driver [$driver getName], [[$driver getMaster] getName])"
+    incr count
+  }
+  puts "eco: $count nets buffered for slew"
+}
+set ::eco_slew_count [expr {$::env(ECO_ESTIMATE) ? 0 : 1000}]
+buffer_slow_nets
 
 # Legalize new and resized cells with one free site on each side. A resized cell keeps
 # the LOCKED status it was given above, so it is freed here: in runs 005 and 007 the

@@ -22,15 +22,17 @@ global_connect
 # Place from the lane seeds
 global_placement -skip_initial_place -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
-# Release the code broadcast repeaters that the lane seeds held in their bands
+# Release the code broadcast repeaters and code registers that the lane seeds held
 set released 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match code_rep_* [$inst getName]] && [$inst getPlacementStatus] ne "PLACED"} {
+  set name [$inst getName]
+  if {([string match code_rep_* $name] || [string match u_regs.u_code_* $name]) &&
+      [$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
     incr released
   }
 }
-puts "code broadcast repeaters released: $released"
+puts "code broadcast repeaters and code register cells released: $released"
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -55,7 +55,7 @@ if {$::env(GRT_REPAIR)} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_design.rpt
 
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp
+  repair_setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 20
   global_route -start_incremental
   detailed_placement

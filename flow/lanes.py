@@ -268,4 +268,48 @@ if mode != "none":
     print(f"code broadcast repeaters ({mode}): {repeaters}, "
           f"{sum(len(loads) for _, loads in groups.values())} loads")
 
+# Code registers in the centre channel
+# The plan puts both copies of the code register in the centre channel. Left to global
+# placement, the west copy went into the west column's bands (x 420 to 796 um in runs/014)
+# and drew the windows of lanes 0 to 3 after it. CODE_REGISTER_PLACE = centre holds each
+# copy, at half density, in a block of the channel's mid-height beside its column's bands
+# while global placement runs; free (the default) leaves them to the placer.
+register_mode = os.environ.get("CODE_REGISTER_PLACE", "free")
+if register_mode not in ("centre", "free"):
+    sys.exit(f"ERROR: CODE_REGISTER_PLACE {register_mode} is not centre or free")
+if register_mode == "centre":
+    block_width = to_dbu(60.0)
+    middle_y = (core.yMin() + core.yMax()) // 2
+    index_of = re.compile(r"\\?\[(\d+)\\?\]")
+    for side, x_start in (("west", west_edge + to_dbu(10)), ("east", east_edge - to_dbu(10) - block_width)):
+        cells = [inst for inst in block.getInsts() if inst.getName().startswith(f"u_regs.u_code_{side}.")]
+        if not cells:
+            sys.exit(f"ERROR: no cells of the {side} code register")
+        cells.sort(key=lambda inst: ([int(n) for n in index_of.findall(inst.getName())], inst.getName()))
+        site = all_rows[0].getSite().getWidth()
+        row_height = all_rows[0].getBBox().dy()
+        # rows needed at half density
+        used = sum(2 * inst.getMaster().getWidth() for inst in cells)
+        rows_needed = -(-used // block_width) + 1
+        y_start = middle_y - rows_needed * row_height // 2
+        rows = sorted((row for row in all_rows if row.getBBox().yMin() >= y_start
+                       and row.getBBox().xMin() <= x_start and row.getBBox().xMax() >= x_start + block_width),
+                      key=lambda row: row.getBBox().yMin())
+        if len({row.getBBox().yMin() for row in rows}) != len(rows):
+            sys.exit(f"ERROR: two rows at one height cover the {side} code register's block")
+        row_index, x = 0, x_start
+        for inst in cells:
+            width = inst.getMaster().getWidth()
+            if x + width > x_start + block_width:
+                row_index, x = row_index + 1, x_start
+            row = rows[row_index]
+            x_legal = x - (x - row.getBBox().xMin()) % site
+            inst.setOrient(row.getOrient())
+            inst.setLocation(x_legal, row.getBBox().yMin())
+            inst.setPlacementStatus("FIRM")
+            x = x_legal + 2 * width + site
+        print(f"{side} code register: {len(cells)} cells held at x {x_start / dbu:.1f} to "
+              f"{(x_start + block_width) / dbu:.1f} um, y {rows[0].getBBox().yMin() / dbu:.1f} to "
+              f"{rows[row_index].getBBox().yMax() / dbu:.1f} um")
+
 design.writeDb(f"{build}/2_lanes.odb")

@@ -30,7 +30,7 @@ report_tns -max
 # Legalize, then repair setup on the aged slow views
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
+repair_setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
 detailed_placement
 
 # Repair the slews that timing repair left, then legalize again
