@@ -50,7 +50,7 @@ export SCAN_ENABLE_PORT ?= scan_en
 export LANE_BAND_REACH ?= 60 40
 export LANE_FANOUT_LIMIT ?= 24
 # Code broadcast repeaters held in the lane bands during global placement (flow/lanes.py):
-# none, fixed or free. Not used: see runs/013.
+# none, fixed or free. Not used: see runs/013 and runs/015 V5b.
 export CODE_REPEATERS ?= none
 # Both code register copies held in the centre channel during global placement: centre or
 # free (flow/lanes.py). Not used: see runs/015.
@@ -69,8 +69,12 @@ export CTS_CLUSTER_SIZE ?= 8
 export CTS_CLUSTER_DIAMETER ?= 100
 export CTS_BUFFER_DISTANCE ?= 250
 export CTS_DELAY_BUFFER_DERATE ?= 1.0
-# Leaf buffer of the tree builder's sink clusters; empty leaves the choice to the builder
-export CTS_SINK_BUFFER ?=
+# Leaf buffer of the tree builder's sink clusters (empty leaves the choice to the builder).
+# The builder chose sg13g2_buf_16 for leaves of about 45 fF, and six of them on one level-7
+# net gave 0.307 ns at their inputs after routing (runs/014, limit 0.3 ns); with
+# sg13g2_buf_8 the worst clock buffer input at the tree stage fell from 0.60 to 0.45 ns on
+# the placement estimate (runs/015 V7).
+export CTS_SINK_BUFFER ?= sg13g2_buf_8
 export HOLD_MARGIN_NS ?= 0.03
 # The routed ECO repairs hold to a wider margin: at 0.03 ns its own report left the fast corner
 # at +0.013 ns where sign-off read -0.023 ns (runs/011), and -0.007 ns in runs/010

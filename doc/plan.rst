@@ -493,13 +493,30 @@ from west to east. The code has two cycles to the first stage (the code
 register multicycle in constraints/func.sdc, backed by the testbench
 assertion that the code never changes while the block runs), so the
 repeaters lengthen no single-cycle path. With them each lane's window and
-sum tree stayed in its own band, but the option is not used yet
-(``CODE_REPEATERS`` = ``none``): no run with it has reached global route
-(runs/013).
+sum tree stayed in its own band, and global route completed (runs/015 V5b),
+but its setup was -1.389 ns, against -0.753 ns for the same flow without
+them (runs/015 V7): holding the lanes apart lengthened lane 7's write data
+to its peak compare, lane 0's second sum-tree stage and the loop's
+integrator path. The option is therefore not used (``CODE_REPEATERS`` =
+``none``). Holding both code register copies in the centre channel as well
+(``CODE_REGISTER_PLACE`` = ``centre``) gave -0.38 ns after detailed
+placement against -0.28 ns without, and was not run further (runs/015 V6).
+
+Setup is repaired without the resizer's rebuffer move (``repair_setup`` in
+flow/common.tcl). That move strung 42 to 50 buffers in series within about
+50 um, each with one load, on the loop's integrator path and lane 0's second
+sum-tree stage (runs/013 V3 and V4, runs/015 V5 and V6: -2.26 and -2.19 ns
+after the clock tree stage), also with ``sg13g2_buf_1`` barred. Each stage
+now counts such chains after its repair; none was left in runs/015 V5b and
+V7.
 
 The ``core_clk`` trunk runs down the centre channel on Metal4 and along each
 band on Metal5, both at double width by a non-default rule, so it crosses no
-macro. The readout output budget gives no credit for the mean clock
+macro. The tree builder's leaf buffers are ``sg13g2_buf_8``
+(``CTS_SINK_BUFFER``): a leaf drives at most eight registers, about 45 fF,
+and the ``sg13g2_buf_16`` that the builder chose loaded the level above with
+twice the input capacitance, 0.307 ns at the inputs of six leaves on one net
+after routing in runs/014 against the 0.3 ns clock limit. The readout output budget gives no credit for the mean clock
 latency, so the ``rd_`` port registers take a branch of their own, and
 the SRAMs are clocked ahead of the registers (Main sizes and margins).
 

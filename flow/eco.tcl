@@ -58,16 +58,15 @@ global_route -start_incremental
 # buffers barred, runs/014's second round split a fanout net with sg13g2_dlygate4sd3_1
 # cells (fanout33256 and fanout33257), each driving eight loads up to 300 um away, 1.6 ns
 # of slew at sign-off.
-# Setup is repaired by sizing alone. Sizing keeps every net, so the extracted parasitics
-# stay true; a swapped pin, a new buffer, a removed buffer or a cloned gate leaves nets
-# whose extracted network no longer matches their pins. In runs/014's second round the
-# resizer read -0.895 to -0.172 ns after 26 resized cells and 76 pin swaps, and sign-off
-# then read -0.944 ns. Sizing alone read -0.792 ns on the same database (runs/015).
+# The resizer's own setup figure here is optimistic: in runs/014's second round it read
+# -0.895 to -0.172 ns after 26 resized cells and 76 pin swaps, and sign-off then read
+# -0.944 ns. Sizing alone was tried (runs/015 eco3): round 1 read -1.025 to -0.588 ns, and
+# the routed result was -1.021 ns, against -0.895 ns after runs/014's round 1 with every
+# move. Every move is kept; this stage is for the last few violations only.
 set eco_barred {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $eco_barred
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp \
-  -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp
 unset_dont_use $eco_barred
 
 # Repair slews and hold on the placement estimate (first round)
@@ -138,19 +137,21 @@ proc buffer_slow_nets {} {
       continue
     }
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
+    if {$pin ne ""} {
+      if {[sta::is_clock $pin]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      # A port's net carries the port's name
+      set net [get_nets -quiet $name]
+    } else {
       error "buffer_slow_nets: no pin or port $name"
     }
-    if {[sta::is_clock $pin]} {
-      continue
+    if {$net eq ""} {
+      error "buffer_slow_nets: no net on $name"
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} {
-      dict set nets [get_full_name $net] $net
-    }
+    dict set nets [get_full_name $net] $net
   }
   set block [ord::get_db_block]
   set count 0
