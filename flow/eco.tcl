@@ -37,6 +37,23 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Note each net's pins, to find the nets that the repairs change
+proc net_pin_lists {block} {
+  set lists [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set lists [$net getName] [lsort $pins]
+  }
+  return $lists
+}
+set pins_before [net_pin_lists $block]
+
 # Hold the placed cells, so that only new and resized cells move
 remove_fillers
 set held {}
@@ -58,11 +75,13 @@ global_route -start_incremental
 # buffers barred, runs/014's second round split a fanout net with sg13g2_dlygate4sd3_1
 # cells (fanout33256 and fanout33257), each driving eight loads up to 300 um away, 1.6 ns
 # of slew at sign-off.
-# The resizer's own setup figure here is optimistic: in runs/014's second round it read
-# -0.895 to -0.172 ns after 26 resized cells and 76 pin swaps, and sign-off then read
-# -0.944 ns. Sizing alone was tried (runs/015 eco3): round 1 read -1.025 to -0.588 ns, and
-# the routed result was -1.021 ns, against -0.895 ns after runs/014's round 1 with every
-# move. Every move is kept; this stage is for the last few violations only.
+# The resizer's own setup figure here is optimistic: it reads a net that its moves make
+# or change without wire. Sizing alone, which keeps the nets, gained less than every move
+# once routed: -1.025 to -1.021 ns in round 1 (runs/014 with every move: -0.895 ns), and
+# -1.113 ns after round 2 against -0.957 ns with every move (runs/015 eco3, eco3b, eco3c).
+# Every move is kept, and the nets that the moves change are judged for slew on the
+# placement estimate below: in eco3b a removed buffer left an sg13g2_a221oi_1 input on a
+# 700 um net from an sg13g2_buf_8 (1.10 ns), which the extracted parasitics did not show.
 set eco_barred {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $eco_barred
 repair_design -slew_margin 10
@@ -127,7 +146,7 @@ foreach bterm [$block getBTerms] {
 # loads (0.62 ns), which both rounds' repair_design left. Each such net gets an
 # sg13g2_buf_8 beside its driver that takes over all its loads: the driver then sees
 # one input, and the buffer the wire. Clock nets are left to the tree.
-proc buffer_slow_nets {} {
+proc buffer_slow_nets {{scope all}} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -scenes slow
   set report [sta::redirect_string_end]
@@ -160,6 +179,9 @@ proc buffer_slow_nets {} {
     if {$net eq "NULL" || $net eq ""} {
       error "buffer_slow_nets: net $name not in the database"
     }
+    if {$scope ne "all" && ![dict exists $scope [$net getName]]} {
+      continue
+    }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -181,8 +203,31 @@ proc buffer_slow_nets {} {
   }
   puts "eco: $count nets buffered for slew"
 }
+# Judge slews 10 % inside the limit, as repair_design's margin does, since rerouting moves
+# them: runs/015 eco3c ended with nets at 0.61 to 0.67 ns that the ECO had left under 0.6.
+# The constraints are read again afterwards.
 set ::eco_slew_count [expr {$::env(ECO_ESTIMATE) ? 0 : 1000}]
+set_max_transition 0.54 [current_design]
 buffer_slow_nets
+
+# In the second round, judge the nets that this round's repairs changed on the placement
+# estimate, since the extracted parasitics have no wire for them: in runs/014 two repair
+# buffers that this round made drove eight loads up to 300 um away (1.6 ns at sign-off).
+# The first round's estimate above already covers them.
+if {!$::env(ECO_ESTIMATE)} {
+  set pins_after [net_pin_lists $block]
+  set changed_pins [dict create]
+  dict for {name pins} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set changed_pins $name 1
+    }
+  }
+  puts "eco: [dict size $changed_pins] nets changed by this round, judged on the placement estimate"
+  estimate_parasitics -placement
+  buffer_slow_nets $changed_pins
+}
+read_sdc_strict $::env(FUNC_SDC)
+unset_case_analysis $test_controls
 
 # Legalize new and resized cells with one free site on each side. A resized cell keeps
 # the LOCKED status it was given above, so it is freed here: in runs 005 and 007 the
@@ -309,6 +354,6 @@ check_supplies
 check_antennas -report_file $::env(REPORTS)/${eco_to}_antennas.rpt
 write_db [stage_db $eco_to]
 
-# Report, with the placement estimate on the new nets
+# Report on the placement estimate, on which both rounds end
 set_case_analysis 0 $test_controls
 report_stage $eco_to

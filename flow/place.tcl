@@ -30,7 +30,12 @@ report_tns -max
 # Legalize, then repair setup on the aged slow views
 detailed_placement
 estimate_parasitics -placement
-repair_setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
+# The stock move set stays here: with repair_setup's set this stage removed one buffer,
+# and the clock tree stage's repair_design then stopped twice on a stale pin (ORD-2018,
+# "Pin is not ITerm or BTerm or modITerm"; runs/015, first attempts of the clean run).
+# runs/014's placement, made with the stock set, built its tree with repair_setup (V7).
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100
+report_buffer_chains
 detailed_placement
 
 # Repair the slews that timing repair left, then legalize again
