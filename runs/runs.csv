@@ -33,3 +33,9 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 013-eco-rounds,c6e2f4d eco.tcl (two rounds) on runs/012 route,signoff electrical and slack only,-0.758,,met,0,not run,,,hold met; slew pins 128 -> 13 (worst 1.684 ns at antenna diodes); output setup -0.047 ns
 013-V4,V3 stitched database with c6e2f4d flow,global route,-2.257,-41.40,-0.099,congestion (GRT-0116),not run,,66596,setup after the clock tree stage: loop_ki to loop_freq -2.26 and lane 0 second sum-tree stage -1.50; global route stopped with congestion
 014-clean (c6e2f4d; ECO from ea6785b),c6e2f4d,signoff (clean make signoff; ECO onward at ea6785b),-0.944,-7.83,0.028,0,DRC pass; LVS and routing pass,1113800,149227,SIGNOFF FAIL: lane 2 window paths; hold and readout outputs met; crossings pass; 20 slew pins (ECO delay cell on a long net)
+015-eco3,6561e49 eco.tcl (sizing-only setup),ECO round 1 on runs/014 route (routed and extracted),-1.021,-10.6,,0,not run,,,sizing-only setup read -1.025 -> -0.588 in the resizer; routed -1.021 (runs/014 round 1 with every move: -0.895); round 2 stopped on a port in the slew buffering
+015-V5,working tree before 6561e49 (CODE_REPEATERS=fixed; sg13g2_buf_1 barred in setup repair),detailed placement,-0.78,-8.14,-0.59,,not run,,63475,rebuffer chains of 42 and 19 sg13g2_buf_2; stopped in the clock tree stage
+015-V6,working tree before 6561e49 (V5 and CODE_REGISTER_PLACE=centre),clock tree stage,-2.189,-18.97,-0.275,,not run,,65852,placement -0.38; 11 rebuffer chains up to 50; stopped
+015-V5b,6561e49 (CODE_REPEATERS=fixed; setup repair without the rebuffer move),global route,-1.389,-30.69,-0.049,0,not run,,148580,lanes in their bands; lane 7 write_q to peak compare; lane 0 second sum-tree stage; loop; no chain
+015-V7,1297159 settings on runs/014 placement (repair_setup; sg13g2_buf_8 leaves),global route,-0.753,-4.64,0.019,0,not run,,150521,lane 2 rot_i to loop error_value; no chain; hold met
+015-clean (1297159; from detailed placement at 101ef88),101ef88,signoff (clean make signoff; from detailed placement at 101ef88),-0.385,-3.73,0.052,0,DRC pass; LVS and routing pass,1103610,151047,SIGNOFF FAIL: setup -0.385 (rotators; rotated values to the loop detector; lane 2 window); 3 slew pins at 0.606 ns; hold and readout outputs met; record failed on runs/014's figures (re-recorded); power 130.86 mW

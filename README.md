@@ -11,8 +11,8 @@ AEC-Q100 grade 2.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the clean run of c6e2f4d (runs/014): two columns of four SRAMs with
-the logic between and beside them. The lanes' logic is not yet held in the bands at
+The picture shows the clean run of 101ef88 (runs/015): two columns of four SRAMs with
+the logic between and beside them. The lanes' logic is not held in the bands at
 their macros' pin edges (see Open). doc/images/placed.png shows the placement alone.
 
 ## Status
@@ -24,29 +24,36 @@ off**: the release run, a clean-checkout `make signoff` of that commit
 after three routed attempts (runs/005, runs/007 with runs/008, runs/010),
 with the best figure of that run and its cause in runs/010.
 
-The latest routed run is runs/014: `make signoff` in a fresh clone of c6e2f4d
-with an empty `build/` and HOME, `THREADS=11`. It stopped in the first ECO
-round on a placement padding check; ea6785b fixes that, and the same build
-went on from the ECO (`THREADS=14`, nothing before the ECO rerun). It ends in
-SIGNOFF FAIL: setup is missed by 0.944 ns, all on lane 2's window paths, whose
-cause is the lanes' placement (runs/011, runs/013), and 20 slew pins remain.
-Hold and the readout outputs are met, and the crossings pass. The figures in
-the table are from runs/014 (commit c6e2f4d, ECO from ea6785b) unless named.
+The latest routed run is runs/015: `make signoff` in a fresh clone of 1297159
+with an empty `build/` and HOME, `THREADS=11`. The clock tree stage stopped
+three times on a stale pin (ORD-2018) after the placement stage had removed a
+buffer; 101ef88 gives placement the stock setup moves again (and changes the
+ECO), and the same build went on from detailed placement, nothing earlier
+rerun. On the flow's own extraction it ends at setup -0.385 ns (runs/014:
+-0.944 ns at sign-off), hold met, one net at 0.61 ns of slew. Sign-off
+agrees: SIGNOFF FAIL, 26 passed; failed: record (runs/signoff.csv held
+runs/014's figures, and was rewritten from this build afterwards); open:
+slack (setup -0.385 ns, 33 endpoints) and electrical (3 pins of one net at
+0.606 ns). Hold, the readout outputs, the crossings, DRC (0 violations) and
+LVS pass. Of the project scripts, the floorplan, scan report and shift run
+pass; the others had not finished when this was written.
+The figures in the table are from runs/015 (commit 101ef88) where the run is
+named so, and from runs/014 (commit c6e2f4d, ECO from ea6785b) otherwise.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| sustained sample rate, `bench_msps` >= 998.4 | 998.4 | signoff, runs/014, c6e2f4d |
-| 64-lag window while accumulating, `bench_window_cycles` <= 1500 | 712 | signoff, runs/014, c6e2f4d |
-| coverage, 90 % of lines and branches | passes | signoff, runs/014, c6e2f4d |
-| mutants | bars met; survivors: `s4_valid` and `s2_ref_load` reset removal (unobservable, see Open) | signoff, runs/014, c6e2f4d |
-| setup slack, aged slow corner | -0.944 ns, 30 endpoints, lane 2 window paths (open) | signoff, runs/014, c6e2f4d/ea6785b |
-| readout outputs, no credit for clock latency | setup and hold met | signoff, runs/014, c6e2f4d/ea6785b |
-| hold, both modes, all corners | met | signoff, runs/014, c6e2f4d/ea6785b |
-| data slew, capacitance, fanout | 20 slew pins over 0.6 ns, worst 1.6 ns on one net that a delay cell drives (open); capacitance and fanout met | signoff, runs/014, c6e2f4d/ea6785b |
-| clock slew and clock skew at port registers | pass: 39 ps at typical (limit 150 ps), port registers within 0.167 ns of the mean; core_clk skew 0.92 ns | signoff, runs/014, c6e2f4d/ea6785b |
-| clock domain crossings | pass | signoff, runs/014, c6e2f4d |
-| DRC, LVS, routing, parasitics, antenna, IR, power | pass: DRC (0 violations, 2,674 s), LVS, routing, parasitics, antenna, IR (0.19 %), power 141.8 mW on the workload | signoff, runs/014, c6e2f4d/ea6785b |
-| scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, shift run of every chain passes | scan report, runs/014 |
+| sustained sample rate, `bench_msps` >= 998.4 | 998.4 | signoff, runs/015, 101ef88 |
+| 64-lag window while accumulating, `bench_window_cycles` <= 1500 | 712 | signoff, runs/015, 101ef88 |
+| coverage, 90 % of lines and branches | passes | signoff, runs/015, 101ef88 |
+| mutants | bars met; survivors: `s4_valid` and `s2_ref_load` reset removal (unobservable, see Open) | signoff, runs/015, 101ef88 |
+| setup slack, aged slow corner | -0.385 ns, 33 endpoints, TNS -3.73 ns: lane rotators, rotated values to the loop, lane 2's window (open) | signoff, runs/015, 101ef88 |
+| readout outputs, no credit for clock latency | setup and hold met | signoff, runs/015, 101ef88 |
+| hold, both modes, all corners | met | signoff, runs/015, 101ef88 |
+| data slew, capacitance, fanout | 3 pins of one net at 0.606 ns of slew (open); capacitance and fanout met | signoff, runs/015, 101ef88 |
+| clock slew and clock skew at port registers | pass: 48.7 ps at typical (limit 150 ps), port registers within 0.185 ns of the mean; core_clk skew 0.92 ns | signoff, runs/015, 101ef88 |
+| clock domain crossings | pass | signoff, runs/015, 101ef88 |
+| DRC, LVS, routing, parasitics, antenna, IR, power | pass: DRC (0 violations, 2,436 s), LVS, routing, parasitics, antenna, IR (0.18 %), power 130.9 mW on the workload (runs/014: 141.8 mW) | signoff, runs/015, 101ef88 |
+| scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, shift run of every chain passes | scan report, runs/015 |
 | carrier loop within six cycles | 6 (`make loop-cycles`) | runs/014 |
 | trunk on Metal4 and Metal5 at double width | 3,711.3 um off layer in 193 of 362 nets; none below double width (open) | trunk report, runs/014 |
 | transitions, data 0.6 ns and clock 0.3 ns | 14 data pins over 0.6 ns (worst 1.442 ns, the slew net above) and 4 clock pins over 0.3 ns (worst 0.307 ns) at the aged slow corner (open) | transition report, runs/014 |
@@ -87,44 +94,71 @@ corrected planned size is 44,200 cells (doc/plan.rst, Size).
 - Carrier loop, FIFO read word and typical clock slew: the loop is mapped
   with the platform's ABC script, shift mode skips hold into the crossings'
   capture registers, and lone clock registers get leaf buffers (bd6a046);
-  all three pass in runs/012 and runs/014.
+  all three pass in runs/012 and runs/014; in runs/015 the rotated values'
+  paths into the loop's detector miss setup again (Open).
 - Crossings: scan stitching ends no head segment on a synchronizer's first
-  stage (580b391); passes in runs/014.
+  stage (580b391); passes in runs/014 and runs/015.
 - Hold, both modes, every corner: the routed ECO runs in two rounds, the
   first with the placement estimate for the nets that it makes, the second on
-  parasitics extracted after the first (c6e2f4d); met in runs/014.
+  parasitics extracted after the first (c6e2f4d); met in runs/014 and runs/015.
 - Readout outputs: the response clock gate takes the readout branch's root
   net, 0.115 ns earlier at the tree stage (c6e2f4d); output setup and hold are
-  met in runs/014.
+  met in runs/014 and runs/015.
+- Rebuffer chains: setup repair after the tree runs without the resizer's
+  rebuffer move (`repair_setup`, 6561e49), which strung up to 50 buffers in
+  series; no chain of three formed at any stage of runs/015.
+- Routed ECO slews: delay cells and the two weakest buffers are barred from
+  its slew repair, nets still over 90 % of the limit get an `sg13g2_buf_8`
+  at their driver, and round 2 judges the nets it changed on the placement
+  estimate (1297159, 101ef88). The flow's final report of runs/015 lists one
+  net at 0.61 ns, against 20 pins up to 1.6 ns at runs/014's sign-off.
+- Clock leaf buffers are `sg13g2_buf_8` (`CTS_SINK_BUFFER`): the worst clock
+  buffer input on the tree stage's estimate fell from 0.598 to 0.449 ns
+  (runs/015 V7).
 - CI: function checks beside the flow through global placement and stitching,
   floorplan and scan checks there, `signoff run --early`; a dry run of
-  `.ci/run` on a fresh clone of c6e2f4d with an empty HOME passed in 1,693 s
-  (`THREADS=4`, beside the runs/014 clean run).
+  `.ci/run` on a fresh clone of 1297159 with an empty HOME passed in 1,671 s
+  (`THREADS=4`, beside the runs/015 clean run). The later commits change
+  only stages after global placement, and docs.
 
 ### Open
-- Setup (-0.944 ns, runs/014): lane 2 window registers to the first sum-tree
-  stage. Global placement draws the windows and sum trees of the four lanes
-  of a side together toward the code register copy that they share, far from
-  their bands (runs/011). Lane regions made the placer diverge (runs/011 E3).
+- Setup (-0.385 ns, 33 endpoints, runs/015): lane 0's rotator products, the
+  lanes' rotated values to the loop's detector, lane 0's write data and lane
+  2's window to its first sum-tree stage, paths of up to 20 cells, most of
+  them minimum-size XOR and AND-OR cells. Global
+  placement draws the windows and sum trees of the four lanes of a side
+  together toward the code register copy that they share, far from their
+  bands (runs/011). Lane regions made the placer diverge (runs/011 E3).
   Detaching the code loads during placement (E4) and holding a code repeater
-  per lane and code bit in each band (runs/013 V2 to V4, `CODE_REPEATERS`,
-  off) both kept each lane in its band, but moved the register file and the
-  carrier loop (-1.30 and -2.26 ns on the loop's integrator path after the
-  tree) and congested global route. The next step is a placement plan for the
-  centre logic together with the repeaters.
-- Slew: 20 pins over 0.6 ns, worst 1.6 ns (runs/014). The ECO's hold repair
-  turns a fanout buffer into an `sg13g2_dlygate4sd3_1` that drives a long
-  net of eight loads, and times the nets that it makes without wire. Next:
-  a slew repair after hold repair in the second round.
-- Rebuffer chains: `repair_timing` strings up to 46 `sg13g2_buf_1` rebuffer
-  cells in series (runs/013 V3; up to 9 in runs/012). Removing them fixed
-  the path, but the next stage crashed (signal 11 in `repair_design`) or global
-  route stopped (GRT-0267); not in the flow.
+  per lane and code bit in each band (runs/013 V2 to V4, runs/015 V5b,
+  `CODE_REPEATERS`, off) keep each lane in its band, but global route then
+  read -1.389 ns against -0.753 ns without them (runs/015), on lane 7's write
+  data to its peak compare, lane 0's second sum-tree stage and the loop.
+  Holding the code register copies in the centre channel as well
+  (`CODE_REGISTER_PLACE`, off) was run only to the tree stage (runs/015 V6).
+  The kit has no adder and no XOR larger than `sg13g2_xor2_1`, so a
+  sum-tree stage of 17 cells takes about 6.8 ns of the 7.29 ns period at the
+  aged slow corner (runs/015 V5b).
+- Slew: 3 pins of one net at 0.606 ns at sign-off (runs/015), an
+  `sg13g2_xor2_1` whose load buffer the second ECO round's `repair_design`
+  added; the round judged that net on the placement estimate, which read it
+  under 0.54 ns. The transition report's 4 clock pins at 0.307 ns are from
+  runs/014; runs/015's transition report had not finished when this was
+  written.
+- Rebuffer chains: setup repair no longer uses the rebuffer move after the
+  clock tree (`repair_setup`), and no chain formed in runs/015. The
+  placement stage keeps the stock moves, since with repair_setup's set it
+  removed a buffer and the tree stage then stopped on a stale pin (ORD-2018);
+  removing chains after the fact still breaks the next stage (runs/013).
+- The routed ECO's own setup figure is optimistic: its moves make nets that it
+  reads without wire. It judges the nets it changed on the placement estimate
+  for slew only.
 - Readout branch: the plan's 1.5 ns mean cannot be reached from the present
-  tree (1.817 ns at the tree stage, from the earliest tree buffer); the outputs
-  meet their budget regardless in runs/014.
-- 3,711.3 um off layer in 193 of 362 nets; none below double width (open)_OPEN
-- 14 data pins over 0.6 ns (worst 1.442 ns, the slew net above) and 4 clock pins over 0.3 ns (worst 0.307 ns) at the aged slow corner (open)_OPEN
+  tree (1.816 ns at the tree stage, from the earliest tree buffer); the
+  outputs meet their budget regardless.
+- Trunk: 3,711.3 um off Metal4 and Metal5 in 193 of 362 nets, none below
+  double width (runs/014); runs/015's trunk report had not finished when this
+  was written.
 - Mutants `s4_valid` and `s2_ref_load` reset removal survive: each register
   reloads every cycle from a reset register while the clock runs in reset, so
   no legal test shows them.
@@ -144,7 +178,7 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 |---|---|
 | `make place` | derives the aged views, synthesizes and places into build/cir/ |
 | `make finish gds` | continues through clock trees, routing and fill to build/cir/final.odb, .def, .v, .spef and final.gds |
-| `make eco` | repairs slew, setup and hold on the routed database in two rounds: on its extracted parasitics and the placement estimate, then on the parasitics extracted after the first round |
+| `make eco` | repairs slew, setup and hold on the routed database in two rounds: on its extracted parasitics and the placement estimate, then on the parasitics extracted after the first round; each round buffers the nets still near the slew limit |
 | `make signoff` | rebuilds everything, runs `signoff run signoff/cir.toml` and then every project script (`make -k`) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan-report scan-shift` | traces the eight chains and flushes a pattern through each in `shift` |
