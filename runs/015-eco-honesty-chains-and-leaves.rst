@@ -244,9 +244,16 @@ they ended.
 - Scan report: pass (948 to 949 flops a chain, two lockup latches); the
   shift run of all eight chains passes (1,962 bits each). Both rejected
   their damaged inputs.
-- Trunk report, transition report, clock report, four-state, loop cycles
-  and the hand-off: not finished when this was written; the README and the
-  pending rows keep runs/014's trunk and transition figures.
+- Trunk report: FAIL, 4,562.3 um of trunk wire off Metal4 and Metal5 in 191
+  nets (1,454.1 um pin escapes, 519.9 um local connections, 2,588.3 um jogs);
+  runs/014 had 3,711.3 um.
+- Transition report: PASS, data at most 0.558 ns and clock network at most
+  0.292 ns at the aged slow corner on the flow's extraction (runs/014: 14
+  data pins up to 1.442 ns, 4 clock pins up to 0.307 ns); its pending row is
+  removed.
+- Four-state: passes on the RTL; the run on the final netlist, loop cycles,
+  the clock report's fault runs and the hand-off had not finished when this
+  was written.
 
 What was not done
 -----------------
