@@ -251,9 +251,9 @@ they ended.
   0.292 ns at the aged slow corner on the flow's extraction (runs/014: 14
   data pins up to 1.442 ns, 4 clock pins up to 0.307 ns); its pending row is
   removed.
-- Four-state: passes on the RTL; the run on the final netlist, loop cycles,
-  the clock report's fault runs and the hand-off had not finished when this
-  was written.
+- Four-state: passes on the RTL and on build/cir/final.v; loop cycles: 6 on
+  the RTL. Both rejected their damaged inputs.
+- The hand-off had not finished when this was written.
 
 What was not done
 -----------------
