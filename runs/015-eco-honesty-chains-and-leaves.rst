@@ -244,9 +244,11 @@ they ended.
 - Scan report: pass (948 to 949 flops a chain, two lockup latches); the
   shift run of all eight chains passes (1,962 bits each). Both rejected
   their damaged inputs.
-- Trunk report: FAIL, 4,562.3 um of trunk wire off Metal4 and Metal5 in 191
-  nets (1,454.1 um pin escapes, 519.9 um local connections, 2,588.3 um jogs);
-  runs/014 had 3,711.3 um.
+- Trunk report: FAIL, 3,032.5 um of trunk wire off Metal4 and Metal5 in 190
+  nets (1,454.1 um pin escapes in 140 nets, 519.9 um local connections in 39,
+  1,058.5 um jogs in 35); runs/014 had 3,711.3 um. (Corrected on 2026-12-25:
+  this record first gave 4,562.3 um in 191 nets with 2,588.3 um of jogs, a
+  figure that neither the run's make log nor its report holds.)
 - Transition report: PASS, data at most 0.558 ns and clock network at most
   0.292 ns at the aged slow corner on the flow's extraction (runs/014: 14
   data pins up to 1.442 ns, 4 clock pins up to 0.307 ns); its pending row is

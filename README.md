@@ -36,7 +36,7 @@ runs/014's figures, and was rewritten from this build afterwards); open:
 slack (setup -0.385 ns, 33 endpoints) and electrical (3 pins of one net at
 0.606 ns). Hold, the readout outputs, the crossings, DRC (0 violations) and
 LVS pass. Of the project scripts, the floorplan check, scan report, shift
-run and transition report pass, and the trunk report fails (4,562.3 um off
+run and transition report pass, and the trunk report fails (3,032.5 um off
 layer). The four-state run (RTL and final netlist) and loop cycles pass;
 the hand-off had not finished when this was written.
 The figures in the table are from runs/015 (commit 101ef88) where the run is
@@ -57,7 +57,7 @@ named so, and from runs/014 (commit c6e2f4d, ECO from ea6785b) otherwise.
 | DRC, LVS, routing, parasitics, antenna, IR, power | pass: DRC (0 violations, 2,436 s), LVS, routing, parasitics, antenna, IR (0.18 %), power 130.9 mW on the workload (runs/014: 141.8 mW) | signoff, runs/015, 101ef88 |
 | scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, shift run of every chain passes | scan report, runs/015 |
 | carrier loop within six cycles | 6 (`make loop-cycles`) | runs/015 |
-| trunk on Metal4 and Metal5 at double width | 4,562.3 um off layer in 191 nets (runs/014: 3,711.3 um) (open) | trunk report, runs/015 |
+| trunk on Metal4 and Metal5 at double width | 3,032.5 um off layer in 190 nets (runs/014: 3,711.3 um) (open) | trunk report, runs/015 |
 | transitions, data 0.6 ns and clock 0.3 ns | pass: data at most 0.558 ns and clock network at most 0.292 ns at the aged slow corner on the flow's extraction (sign-off's own slew check reads 0.606 ns on one net, above) | transition report, runs/015 |
 | four-state, final netlist | passes on RTL and final netlist, `scan_out` included | fourstate, runs/015 |
 | hand-off models against flat timing | within 1.1 ps at four corners | handoff-check, runs/010 |
@@ -158,7 +158,7 @@ corrected planned size is 44,200 cells (doc/plan.rst, Size).
 - Readout branch: the plan's 1.5 ns mean cannot be reached from the present
   tree (1.816 ns at the tree stage, from the earliest tree buffer); the
   outputs meet their budget regardless.
-- Trunk: 4,562.3 um off Metal4 and Metal5 in 191 nets (runs/015; runs/014:
+- Trunk: 3,032.5 um off Metal4 and Metal5 in 190 nets (runs/015; runs/014:
   3,711.3 um): pin escapes, local connections and jogs that the detailed
   router makes off the trunk guides.
 - Mutants `s4_valid` and `s2_ref_load` reset removal survive: each register
