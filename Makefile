@@ -88,7 +88,10 @@ export ROUTING_ADJUSTMENTS ?= Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1
 export GRT_REPAIR ?= 1
 export ANTENNA_DIODE ?= sg13g2_antennanp
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-export FINISH_FROM ?= 6_2_eco
+# A third round mends what the second left on its own extraction: in runs/016 E2 a slew
+# buffer that legalization had placed 95 um from its driver left 1.09 ns, and six endpoints
+# missed setup by up to 0.02 ns.
+export FINISH_FROM ?= 6_3_eco
 # Bound on the routed ECO's detailed-route iterations (flow/eco.tcl)
 export ECO_ROUTE_ITERATIONS ?= 40
 # Delay cell ahead of an output buffer where the ECO's hold repair leaves an output port
@@ -271,7 +274,7 @@ route: $(BUILD)/5_2_route.odb
 $(BUILD)/5_2_route.spef: $(call hash,$(BUILD)/5_2_route.odb flow/extract.tcl) $(HASH)/backend_settings.sha
 	$(call timed,extract,EXTRACT_FROM=5_2_route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_3_extract.log)
 
-# Repair on the routed database, in two rounds (flow/eco.tcl)
+# Repair on the routed database, in three rounds (flow/eco.tcl)
 $(BUILD)/6_1_eco.odb: $(call hash,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(FUNC_SDC) flow/common.tcl \
                         flow/corners.tcl flow/eco.tcl) \
                       $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
@@ -284,6 +287,14 @@ $(BUILD)/6_2_eco.odb: $(call hash,$(BUILD)/6_1_eco.odb $(BUILD)/6_1_eco.spef $(F
                         flow/corners.tcl flow/eco.tcl) \
                       $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
 	$(call timed,eco_2,ECO_FROM=6_1_eco ECO_TO=6_2_eco ECO_ESTIMATE=0 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_2_eco.log)
+
+$(BUILD)/6_2_eco.spef: $(call hash,$(BUILD)/6_2_eco.odb flow/extract.tcl) $(HASH)/backend_settings.sha
+	$(call timed,extract_eco_2,EXTRACT_FROM=6_2_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_2_extract.log)
+
+$(BUILD)/6_3_eco.odb: $(call hash,$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco.spef $(FUNC_SDC) flow/common.tcl \
+                        flow/corners.tcl flow/eco.tcl) \
+                      $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
+	$(call timed,eco_3,ECO_FROM=6_2_eco ECO_TO=6_3_eco ECO_ESTIMATE=0 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_3_eco.log)
 
 .PHONY: eco
 eco: $(BUILD)/$(FINISH_FROM).odb

@@ -1,9 +1,9 @@
 # Repair on the routed database
-# Two rounds, each a stage of its own: ECO_FROM is the routed database whose extracted
+# Three rounds, each a stage of its own: ECO_FROM is the routed database whose extracted
 # parasitics ECO_FROM.spef are read, ECO_TO the database written. The first round
 # (ECO_ESTIMATE = 1) repairs slews and setup on the extracted parasitics, then slews and
-# hold on the placement estimate; the second (ECO_ESTIMATE = 0) repairs what is left on the
-# parasitics extracted after the first, with no estimate.
+# hold on the placement estimate; the second and third (ECO_ESTIMATE = 0) repair what is
+# left on the parasitics extracted after the round before, with no estimate.
 
 source flow/common.tcl
 source flow/corners.tcl
@@ -54,6 +54,133 @@ proc net_pin_lists {block} {
 }
 set pins_before [net_pin_lists $block]
 
+# Buffer the nets whose slew is still over the limit
+# repair_design on extracted parasitics cannot split a net's wire, so a weak driver on a
+# long net keeps its slew: runs/014 ended with sg13g2_a21oi_2 _40668_ on 177 um (0.66 ns),
+# sg13g2_buf_2 place29018 on lane 2's B_DIN[17] (0.65 ns) and a sg13g2_buf_4 on eight
+# loads (0.62 ns), which both rounds' repair_design left. Each such net gets an
+# sg13g2_buf_8 beside its driver that takes over all its loads: the driver then sees
+# one input, and the buffer the wire. Clock nets are left to the tree.
+proc buffer_slow_nets {{scope all} {skip {}}} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes slow
+  set report [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      if {[sta::is_clock $pin]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      # A port's net carries the port's name
+      set net [get_nets -quiet $name]
+    } else {
+      error "buffer_slow_nets: no pin or port $name"
+    }
+    if {$net eq ""} {
+      error "buffer_slow_nets: no net on $name"
+    }
+    dict set nets [get_full_name $net] $net
+  }
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name sta_net} $nets {
+    set net [sta::sta_to_db_net $sta_net]
+    if {$net eq "NULL" || $net eq ""} {
+      error "buffer_slow_nets: net $name not in the database"
+    }
+    if {($scope ne "all" && ![dict exists $scope [$net getName]]) || [dict exists $skip [$net getName]]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$net getSigType] eq "CLOCK"} {
+      puts "eco: slew on $name left (driven by a port or a clock net)"
+      continue
+    }
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set buffer eco_slew_$::env(ECO_TO)_[incr ::eco_slew_count]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net -location [list $x $y] \
+      -buffer_name $buffer -net_name $buffer
+    puts "eco: $buffer on $name (driver [$driver getName], [[$driver getMaster] getName])"
+    incr count
+  }
+  puts "eco: $count nets buffered for slew"
+}
+# Useful skew at the capture register
+# The setup paths left after repair are logic-deep (up to 20 cells of minimum-size XOR and
+# AND-OR, the kit having no adder and no larger XOR), and every register at their ends
+# had room on the paths that it launches: in runs/015's final database the 33 failing
+# registers needed up to 0.385 ns and had 0.48 to 5.0 ns of setup slack at their
+# outputs and 0.27 to 0.79 ns of hold at their inputs. Each such register gets up to
+# four sg13g2_buf_2 in series ahead of its clock pin, one at a time while its input still
+# fails and its output keeps the margin after one more step; hold repair follows.
+proc useful_skew {} {
+  set margin 0.05
+  set cell sg13g2_buf_2
+  set max_cells 4
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(SETUP_MARGIN_NS)] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  set flops [dict create]
+  foreach name $ends {
+    set inst [get_cells -of_objects [get_pins $name]]
+    if {![regexp {^sg13g2_s?df} [get_property $inst ref_name]] || [get_pins -quiet [get_full_name $inst]/CLK] eq ""} {
+      continue
+    }
+    dict set flops [get_full_name $inst] 1
+  }
+  set added 0
+  set step 0.2
+  foreach flop [dict keys $flops] {
+    set clk [get_pins $flop/CLK]
+    set inst [sta::sta_to_db_inst [get_cells $flop]]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    for {set n 0} {$n < $max_cells} {incr n} {
+      set d_slack 1e9
+      foreach p [get_pins -of_objects [get_cells $flop] -filter "direction==input"] {
+        if {[get_name $p] eq "CLK"} { continue }
+        set s [get_property $p slack_max]
+        if {$s < $d_slack} { set d_slack $s }
+      }
+      set q_slack 1e9
+      foreach p [get_pins -of_objects [get_cells $flop] -filter "direction==output"] {
+        set s [get_property $p slack_max]
+        if {$s < $q_slack} { set q_slack $s }
+      }
+      if {$d_slack >= $margin} { break }
+      if {$q_slack - $step < $margin} {
+        puts "eco: skew at $flop stops, data [format %.3f $d_slack], launch [format %.3f $q_slack]"
+        break
+      }
+      set before [get_property $clk arrival_max_rise]
+      set name eco_skew_$::env(ECO_TO)_[incr ::eco_skew_count]
+      insert_buffer -buffer_cell $cell -load_pins [list $clk] -location [list $x $y] \
+        -buffer_name $name -net_name $name
+      set step [expr {max(0.1, [get_property $clk arrival_max_rise] - $before)}]
+      incr added
+      puts "eco: $name at $flop, data [format %.3f $d_slack] launch [format %.3f $q_slack], clock later by [format %.3f $step]"
+    }
+  }
+  puts "eco: $added clock buffers for useful skew at [dict size $flops] registers"
+}
+
 # Hold the placed cells, so that only new and resized cells move
 remove_fillers
 set held {}
@@ -84,7 +211,22 @@ global_route -start_incremental
 # 700 um net from an sg13g2_buf_8 (1.10 ns), which the extracted parasitics did not show.
 set eco_barred {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $eco_barred
-repair_design -slew_margin 10
+# The second round skews first, on parasitics that are still those of the routed wires,
+# since after repair_timing the resizer reads its new nets without wire and saw no failing
+# endpoint left to skew (runs/016 E1). Its slews are mended by a strong buffer at each
+# driver, not by repair_design: that isolated one load of sg13g2_xor2_1 _44120_ behind an
+# sg13g2_buf_4 and left the xor on the rest of a rerouted net, 0.606 ns at sign-off, which
+# the placement estimate read as 0.342 ns (runs/015).
+if {$::env(ECO_ESTIMATE)} {
+  repair_design -slew_margin 10
+} else {
+  useful_skew
+  set ::eco_slew_count 2000
+  set_max_transition 0.54 [current_design]
+  buffer_slow_nets
+  read_sdc_strict $::env(FUNC_SDC)
+  unset_case_analysis $test_controls
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp
 unset_dont_use $eco_barred
 
@@ -139,82 +281,18 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Buffer the nets whose slew is still over the limit
-# repair_design on extracted parasitics cannot split a net's wire, so a weak driver on a
-# long net keeps its slew: runs/014 ended with sg13g2_a21oi_2 _40668_ on 177 um (0.66 ns),
-# sg13g2_buf_2 place29018 on lane 2's B_DIN[17] (0.65 ns) and a sg13g2_buf_4 on eight
-# loads (0.62 ns), which both rounds' repair_design left. Each such net gets an
-# sg13g2_buf_8 beside its driver that takes over all its loads: the driver then sees
-# one input, and the buffer the wire. Clock nets are left to the tree.
-proc buffer_slow_nets {{scope all}} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -scenes slow
-  set report [sta::redirect_string_end]
-  set nets [dict create]
-  foreach line [split $report "\n"] {
-    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin ne ""} {
-      if {[sta::is_clock $pin]} {
-        continue
-      }
-      set net [get_nets -quiet -of_objects $pin]
-    } elseif {[get_ports -quiet $name] ne ""} {
-      # A port's net carries the port's name
-      set net [get_nets -quiet $name]
-    } else {
-      error "buffer_slow_nets: no pin or port $name"
-    }
-    if {$net eq ""} {
-      error "buffer_slow_nets: no net on $name"
-    }
-    dict set nets [get_full_name $net] $net
-  }
-  set block [ord::get_db_block]
-  set count 0
-  dict for {name sta_net} $nets {
-    set net [sta::sta_to_db_net $sta_net]
-    if {$net eq "NULL" || $net eq ""} {
-      error "buffer_slow_nets: net $name not in the database"
-    }
-    if {$scope ne "all" && ![dict exists $scope [$net getName]]} {
-      continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || [$net getSigType] eq "CLOCK"} {
-      puts "eco: slew on $name left (driven by a port or a clock net)"
-      continue
-    }
-    set box [$driver getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-    set buffer eco_slew_[incr ::eco_slew_count]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net -location [list $x $y] \
-      -buffer_name $buffer -net_name $buffer
-    puts "eco: $buffer on $name (driver [$driver getName], [[$driver getMaster] getName])"
-    incr count
-  }
-  puts "eco: $count nets buffered for slew"
-}
 # Judge slews 10 % inside the limit, as repair_design's margin does, since rerouting moves
 # them: runs/015 eco3c ended with nets at 0.61 to 0.67 ns that the ECO had left under 0.6.
-# The constraints are read again afterwards.
-set ::eco_slew_count [expr {$::env(ECO_ESTIMATE) ? 0 : 1000}]
+# In the second round the nets that its own changes touched are judged on the placement
+# estimate instead, since their extracted wire is stale: in runs/014 two repair buffers
+# drove eight loads up to 300 um away (1.6 ns at sign-off), and in runs/016 E1 each
+# driver that a strong buffer had taken over still read its old wire and got a second
+# buffer. The constraints are read again afterwards.
 set_max_transition 0.54 [current_design]
-buffer_slow_nets
-
-# In the second round, judge the nets that this round's repairs changed on the placement
-# estimate, since the extracted parasitics have no wire for them: in runs/014 two repair
-# buffers that this round made drove eight loads up to 300 um away (1.6 ns at sign-off).
-# The first round's estimate above already covers them.
-if {!$::env(ECO_ESTIMATE)} {
+if {$::env(ECO_ESTIMATE)} {
+  set ::eco_slew_count 0
+  buffer_slow_nets
+} else {
   set pins_after [net_pin_lists $block]
   set changed_pins [dict create]
   dict for {name pins} $pins_after {
@@ -222,6 +300,8 @@ if {!$::env(ECO_ESTIMATE)} {
       dict set changed_pins $name 1
     }
   }
+  set ::eco_slew_count 1000
+  buffer_slow_nets all $changed_pins
   puts "eco: [dict size $changed_pins] nets changed by this round, judged on the placement estimate"
   estimate_parasitics -placement
   buffer_slow_nets $changed_pins
