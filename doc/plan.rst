@@ -510,6 +510,17 @@ after the clock tree stage), also with ``sg13g2_buf_1`` barred. Each stage
 now counts such chains after its repair; none was left in runs/015 V5b and
 V7.
 
+The routed database is repaired in three rounds (flow/eco.tcl), each on the
+parasitics extracted after the round before. The paths that still fail there
+are logic-deep, and the registers at their ends have slack on the paths that
+they launch, so the second and third rounds clock such a register later
+before any other repair (useful skew). An ``sg13g2_buf_2`` is placed ahead of
+its clock pin, about 0.11 ns at the aged slow corner, and more follow in
+series, up to four a round, while its input still fails and its outputs keep
+0.05 ns after one more step. Hold repair follows in the same round, since a
+later clock shortens the hold margin of every path into the register, scan
+shift included.
+
 The ``core_clk`` trunk runs down the centre channel on Metal4 and along each
 band on Metal5, both at double width by a non-default rule, so it crosses no
 macro. The tree builder's leaf buffers are ``sg13g2_buf_8``

@@ -138,7 +138,11 @@ proc useful_skew {} {
   }
   set flops [dict create]
   foreach name $ends {
-    set inst [get_cells -of_objects [get_pins $name]]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
     if {![regexp {^sg13g2_s?df} [get_property $inst ref_name]] || [get_pins -quiet [get_full_name $inst]/CLK] eq ""} {
       continue
     }

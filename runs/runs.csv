@@ -39,3 +39,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 015-V5b,6561e49 (CODE_REPEATERS=fixed; setup repair without the rebuffer move),global route,-1.389,-30.69,-0.049,0,not run,,148580,lanes in their bands; lane 7 write_q to peak compare; lane 0 second sum-tree stage; loop; no chain
 015-V7,1297159 settings on runs/014 placement (repair_setup; sg13g2_buf_8 leaves),global route,-0.753,-4.64,0.019,0,not run,,150521,lane 2 rot_i to loop error_value; no chain; hold met
 015-clean (1297159; from detailed placement at 101ef88),101ef88,signoff (clean make signoff; from detailed placement at 101ef88),-0.385,-3.73,0.052,0,DRC pass; LVS and routing pass,1103610,151047,SIGNOFF FAIL: setup -0.385 (rotators; rotated values to the loop detector; lane 2 window); 3 slew pins at 0.606 ns; hold and readout outputs met; record failed on runs/014's figures (re-recorded); power 130.86 mW
+016-E1,working tree before a3d658d (useful skew after setup repair),ECO round 2 (stopped),,,,,0 markers round 1,,,no register skewed: after repair_timing the resizer read no failing endpoint
+016-E2,working tree before a3d658d (useful skew first in round 2; slew buffers at drivers),ECO round 2 (flow extraction),-0.02,-0.07,-0.03,,0 markers,,151143,74 skew buffers at 32 registers; 6 setup endpoints; hold at a skewed register's scan input; slew 1.09 ns on a buffer placed 95 um from its driver
+016-E3,a3d658d round 3 on E2,ECO round 3 (flow extraction),-0.01,-0.01,0.06,,0 markers,,151158,6 more skew buffers; one setup endpoint; slew 0.87 ns on the same driver in lane 0's rotator (rows 98 to 99 % used)

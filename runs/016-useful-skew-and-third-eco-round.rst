@@ -1,0 +1,157 @@
+Useful skew and a third ECO round
+=================================
+
+runs/015 ended with setup at -0.385 ns on 33 endpoints and one net at
+0.606 ns of slew. Both were read on the final database of runs/015
+(``final.odb`` with the flow's ``final.spef``, an own STA session at 4
+threads): the worst setup and hold there equal sign-off's.
+
+Cause
+-----
+
+Every failing endpoint is a register at the end of a logic-deep path (up to
+20 cells, most of them minimum-size XOR and AND-OR). Each of them had setup
+slack on the paths that it launches and hold slack at its inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - setup (ns)
+     - slack at its outputs (ns)
+     - hold at its input (ns)
+   * - lane 0 ``product_is[10]``
+     - -0.385
+     - 4.055
+     - 0.721
+   * - ``u_loop.error_value[13]``
+     - -0.352
+     - 0.941
+     - 0.572
+   * - ``u_loop.error_value[12]``
+     - -0.332
+     - 0.827
+     - 0.693
+   * - lane 0 ``write_q[11]``
+     - -0.264
+     - 2.244
+     - 0.513
+   * - all 33
+     - -0.385 to -0.004
+     - 0.476 to 5.028
+     - 0.274 to 0.785
+
+So every one can take its clock later by the amount it misses (useful skew),
+and the paths that it launches still meet.
+
+The slew miss was ``sg13g2_xor2_1`` ``_44120_``. The first round left it at
+0.67 ns on three loads; the second round's ``repair_design`` moved one load
+behind an ``sg13g2_buf_4`` (``load_slew32757``) on parasitics that have no
+wire for the nets that it makes. The net was then rerouted, and sign-off read
+0.606 ns, where the placement estimate reads 0.342 ns (driver at 76, 1278 um,
+loads 25 and 41 um away).
+
+Fix
+---
+
+flow/eco.tcl (a3d658d):
+
+- The second and later rounds start with useful skew on the extracted
+  parasitics: for each failing register an ``sg13g2_buf_2`` ahead of its
+  clock pin, repeated up to four times while its input fails and its outputs
+  keep 0.05 ns after one more step (about 0.11 ns a buffer).
+- Their slews are mended by an ``sg13g2_buf_8`` at each slow driver, which
+  takes over all its loads, in place of ``repair_design``.
+- At the end of those rounds a net that the round changed is judged on the
+  placement estimate only. On the extracted parasitics it keeps its old wire,
+  and in E2 below each driver that a strong buffer had taken over read as
+  still slow and got a second buffer.
+- A third round (``6_3_eco``) repairs what the second leaves, on its own
+  extraction; the finish starts from it.
+
+Trials
+------
+
+All from runs/015's databases (build of 1297159 continued at 101ef88), with
+the flow of the working tree, outside the repository's build, at pinned
+thread counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - what it showed
+   * - E1: rounds 1 and 2 from ``5_2_route.odb``, skew after setup repair
+       (6 threads; round 1 1,967 s)
+     - no register was skewed in either round: after ``repair_timing`` the
+       resizer reads its new nets without wire and saw no failing endpoint
+       (round 1 ended at +0.003 ns in its own figure). Stopped in round 2
+   * - E2: round 2 from E1's round 1, skew first (6 threads; 1,560 s, finish
+       104 s)
+     - 74 buffers at 32 registers, 26 nets buffered for slew, 292 new cells,
+       no routing marker. On the flow's extraction: setup -0.02 ns on 6
+       endpoints (lane 6 ``write_i``, lane 0 ``compare_mag[15]``), TNS
+       -0.07 ns; hold -0.03 ns at lane 0 ``product_is[10]/SCD`` (scan shift
+       into a skewed register). Slew: 1.09 ns at ``_35565_``
+       (``sg13g2_a22oi_1``), whose new ``sg13g2_buf_8`` legalization placed
+       95 um away (the round's largest displacement was 147 um), and 0.73 ns
+       at lane 0 ``product_is[8]`` after a hold buffer joined its net
+   * - E3: round 3 of a3d658d from E2 (3 threads; extraction 40 s, round
+       1,633 s, finish 107 s)
+     - 6 buffers at 6 registers, 4 nets buffered for slew, 15 new cells, no
+       routing marker after one antenna pass. On the flow's extraction: setup
+       -0.01 ns on one endpoint (lane 6 ``write_i[11]``, +0.01 ns after round
+       2), hold met (0.06 ns), slew 0.87 ns at ``_35565_`` again: its second
+       ``sg13g2_buf_8`` landed 114 um away
+
+``_35565_`` lies in lane 0's rotator, where the rows within 40 um of it had
+0.5 to 7 um free over 140 um after round 3 (98 to 99 % used), so no buffer
+fits near the driver, and its two loads are already 60 and 90 um away. In
+that 140 by 160 um window the cells used about 69 % of the area after
+detailed placement, and the tree, repair and ECO cells (26 slew buffers, 25
+skew buffers) took it to about 90 %. This is a placement density fault in
+lane 0's rotator, not one that the ECO can mend.
+
+Trunk wire off Metal4 and Metal5
+--------------------------------
+
+runs/015's record first gave 4,562.3 um of trunk wire off layer. Its make
+log and report hold 3,032.5 um in 190 nets, which is the figure now used.
+The trunk report was run on runs/015's ``5_2_route_raw``, ``5_2_route``,
+``6_1_eco`` and ``6_2_eco`` databases, and the pieces were compared with the
+stored guides and with what lies on Metal4 and Metal5 around them (an
+analysis at 2 threads, no routing run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - off layer (um)
+   * - ``5_2_route``
+     - 2,027.9
+   * - ``6_1_eco``
+     - 2,615
+   * - ``6_2_eco`` (final)
+     - 3,032.5
+
+- Every ECO round reroutes all 359 trunk-rule nets whole (a guard against
+  the opens of the 2732bd2 ECO). The reroute lands among about 63,000 kept
+  signal wires, and most of the new pieces lie along macro edges, where
+  Metal5 is the only free layer. This is about 1,354 um of the final figure.
+- ``clknet_2_0_0_core_clk_regs`` has 303 um on Metal3 (the two largest
+  pieces) because its guide is on Metal3. Its buffer moved one row between
+  the tree stage and global route, and the incremental global route that
+  followed ignored the clock layer range. A full global route of a copy of
+  ``5_1_grt.odb`` put the same stretch on Metal5.
+- Trunk wires crowd the Metal4 columns beside macro edges (x about 244,
+  272, 994 and 2052 um), where a lone 0.40 um trunk wire with 0.42 um
+  spacing takes about three signal tracks.
+- The short pin escapes (2.40 or 2.88 um on Metal3) step to the nearest
+  Metal4 track free for the trunk rule. 61 of the 189 lie within 0.86 um of
+  the power grid's Metal1 to TopMetal1 via stacks, which close about seven
+  Metal4 tracks each.
+
+None of the proposed fixes has been run: a full global route after the
+incremental rounds, an ECO that reroutes only the trunk nets that its cells
+touch, a Metal4 adjustment beside the macro edges, and fewer via-stack
+columns in the power grid (against its IR drop).
