@@ -112,6 +112,102 @@ detailed placement, and the tree, repair and ECO cells (26 slew buffers, 25
 skew buffers) took it to about 90 %. This is a placement density fault in
 lane 0's rotator, not one that the ECO can mend.
 
+Routed run
+----------
+
+A fresh clone with an empty ``build/`` and HOME ran ``make route`` of 537fab8
+(``THREADS=8``) and then ``make signoff`` of a3d658d (``THREADS=12``) in the
+same build. Nothing before the routed database's extraction ran again, so
+this is not one clean run of one commit. The routed database is identical
+to runs/015's: round 2 made the same 292 cells and round 3 the same 15 as
+E2 and E3. Stage times (build/cir/reports/stage_times.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - s
+   * - global placement
+     - 946
+   * - detailed placement
+     - 170
+   * - clock trees
+     - 419
+   * - global route
+     - 439
+   * - detailed route
+     - 2,537
+   * - ECO rounds 1, 2, 3
+     - 1,540, 1,083, 685
+   * - three extractions
+     - 112
+   * - finish, GDS
+     - 101, 13
+   * - sign-off
+     - 2,199 (DRC 2,194)
+   * - project scripts
+     - 889
+
+Sign-off ended in SIGNOFF FAIL: 26 passed; failed: record (the figures
+moved from runs/015's); open: slack and electrical::
+
+    fail setup/func/slow_1p08V_125C: -0.008543 ns (at least 0),
+      g_lane[6].u_lane.u_rotator.rot_i[0]$_DFF_P_/Q to g_lane[6].u_lane.write_i[11]$_DFF_P_/D;
+      1 of 15609 endpoints miss, by 0.008543 ns in all
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst eco_slew_6_3_eco_200133054/A 0.8679 ns
+      (at most 0.6), _35565_/Y 0.8676 ns (at most 0.6)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - runs/015
+     - runs/016
+   * - setup, aged slow (ns)
+     - -0.385, 33 endpoints
+     - -0.0085, 1 endpoint
+   * - hold, fast (ns)
+     - 0.052
+     - 0.062
+   * - slew pins over 0.6 ns
+     - 3 (0.606 ns)
+     - 2 (0.868 ns)
+   * - clock slew at typical (ps)
+     - 48.7
+     - 132.5 (limit 150), at lane 0 ``product_is[10]``
+   * - ``core_clk`` skew at sign-off (ns)
+     - 0.92
+     - 1.54
+   * - power (mW)
+     - 130.9
+     - 131.4
+   * - DRC, LVS, IR
+     - pass
+     - pass
+
+Project scripts: the floorplan check, scan report (948 to 949 flops a
+chain, two lockups), shift run, clock report, four-state run (RTL and final
+netlist), loop cycles (6), the code hold check and the hand-off readback
+pass, and every fault target rejected its damaged input. Two fail:
+
+- Trunk report: 3,637.9 um off layer in 232 nets, and 78 faults on 42 nets
+  between chained skew buffers. The report counts a clock net whose loads
+  are all buffers as trunk, and those nets carry no trunk rule.
+- Transition report: data 0.795 ns at the slow net above on the flow's
+  extraction; clock network at most 0.291 ns.
+
+The clock report gives ``core_clk`` registers 1.098 to 2.704 ns of late
+arrival at the aged slow corner (skew 1.607 ns; the latest is a skewed
+register, lane 0 ``write_q[11]``). 85 of the 160 connections of the skew
+buffers are longer than 20 um, up to 130 um, since legalization placed the
+buffers where the rows had room. The skew that they give is therefore larger
+than the 0.11 ns a buffer that the ECO read, which the paths that those
+registers launch absorbed.
+
+Not checked here: the flow's trunk fixes and any change to the placement
+density. The next run has to leave room in the lanes' logic for the tree
+and the repairs before the ECO can mend a net there.
+
 Trunk wire off Metal4 and Metal5
 --------------------------------
 

@@ -11,7 +11,7 @@ AEC-Q100 grade 2.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the clean run of 101ef88 (runs/015): two columns of four SRAMs with
+The picture shows the final database of runs/016: two columns of four SRAMs with
 the logic between and beside them. The lanes' logic is not held in the bands at
 their macros' pin edges (see Open). doc/images/placed.png shows the placement alone.
 
@@ -24,43 +24,44 @@ off**: the release run, a clean-checkout `make signoff` of that commit
 after three routed attempts (runs/005, runs/007 with runs/008, runs/010),
 with the best figure of that run and its cause in runs/010.
 
-The latest routed run is runs/015: `make signoff` in a fresh clone of 1297159
-with an empty `build/` and HOME, `THREADS=11`. The clock tree stage stopped
-three times on a stale pin (ORD-2018) after the placement stage had removed a
-buffer; 101ef88 gives placement the stock setup moves again (and changes the
-ECO), and the same build went on from detailed placement, nothing earlier
-rerun. On the flow's own extraction it ends at setup -0.385 ns (runs/014:
--0.944 ns at sign-off), hold met, one net at 0.61 ns of slew. Sign-off
-agrees: SIGNOFF FAIL, 26 passed; failed: record (runs/signoff.csv held
-runs/014's figures, and was rewritten from this build afterwards); open:
-slack (setup -0.385 ns, 33 endpoints) and electrical (3 pins of one net at
-0.606 ns). Hold, the readout outputs, the crossings, DRC (0 violations) and
-LVS pass. Of the project scripts, the floorplan check, scan report, shift
-run and transition report pass, and the trunk report fails (3,032.5 um off
-layer). The four-state run (RTL and final netlist) and loop cycles pass;
-the hand-off had not finished when this was written.
-The figures in the table are from runs/015 (commit 101ef88) where the run is
-named so, and from runs/014 (commit c6e2f4d, ECO from ea6785b) otherwise.
+The latest routed run is runs/016, in a fresh clone with an empty `build/`
+and HOME: `make route` of 537fab8 (`THREADS=8`), then `make signoff` of
+a3d658d in the same build (`THREADS=12`), which reran nothing before the
+routed database's extraction. It is therefore not one clean run of one
+commit. a3d658d adds useful skew and a third round to the routed ECO.
+SIGNOFF FAIL: 26 passed; failed: record (runs/signoff.csv held runs/015's
+figures, and was rewritten from this build afterwards); open: slack (setup
+-0.0085 ns on one endpoint, against -0.385 ns on 33 in runs/015) and
+electrical (one net at 0.868 ns of slew in lane 0's rotator, where the rows
+are 98 to 99 % used). Hold, the readout outputs, the crossings, DRC (0
+violations), LVS, IR and power pass. Of the project scripts, the floorplan
+check, scan report, shift run, clock report, four-state run (RTL and final
+netlist), loop cycles and hand-off readback pass; the trunk report (3,637.9
+um off layer, and 78 faults on the ECO's skew nets) and the transition
+report (the same slow net, 0.795 ns) fail.
+The figures in the table are from runs/016 (commit a3d658d for the stages
+from the routed database on) where the run is named so, and from runs/015
+(commit 101ef88) otherwise.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| sustained sample rate, `bench_msps` >= 998.4 | 998.4 | signoff, runs/015, 101ef88 |
-| 64-lag window while accumulating, `bench_window_cycles` <= 1500 | 712 | signoff, runs/015, 101ef88 |
-| coverage, 90 % of lines and branches | passes | signoff, runs/015, 101ef88 |
-| mutants | bars met; survivors: `s4_valid` and `s2_ref_load` reset removal (unobservable, see Open) | signoff, runs/015, 101ef88 |
-| setup slack, aged slow corner | -0.385 ns, 33 endpoints, TNS -3.73 ns: lane rotators, rotated values to the loop, lane 2's window (open) | signoff, runs/015, 101ef88 |
-| readout outputs, no credit for clock latency | setup and hold met | signoff, runs/015, 101ef88 |
-| hold, both modes, all corners | met | signoff, runs/015, 101ef88 |
-| data slew, capacitance, fanout | 3 pins of one net at 0.606 ns of slew (open); capacitance and fanout met | signoff, runs/015, 101ef88 |
-| clock slew and clock skew at port registers | pass: 48.7 ps at typical (limit 150 ps), port registers within 0.185 ns of the mean; core_clk skew 0.92 ns | signoff, runs/015, 101ef88 |
-| clock domain crossings | pass | signoff, runs/015, 101ef88 |
-| DRC, LVS, routing, parasitics, antenna, IR, power | pass: DRC (0 violations, 2,436 s), LVS, routing, parasitics, antenna, IR (0.18 %), power 130.9 mW on the workload (runs/014: 141.8 mW) | signoff, runs/015, 101ef88 |
-| scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, shift run of every chain passes | scan report, runs/015 |
-| carrier loop within six cycles | 6 (`make loop-cycles`) | runs/015 |
-| trunk on Metal4 and Metal5 at double width | 3,032.5 um off layer in 190 nets (runs/014: 3,711.3 um) (open) | trunk report, runs/015 |
-| transitions, data 0.6 ns and clock 0.3 ns | pass: data at most 0.558 ns and clock network at most 0.292 ns at the aged slow corner on the flow's extraction (sign-off's own slew check reads 0.606 ns on one net, above) | transition report, runs/015 |
-| four-state, final netlist | passes on RTL and final netlist, `scan_out` included | fourstate, runs/015 |
-| hand-off models against flat timing | within 1.1 ps at four corners | handoff-check, runs/010 |
+| sustained sample rate, `bench_msps` >= 998.4 | 998.4 | signoff, runs/016, a3d658d |
+| 64-lag window while accumulating, `bench_window_cycles` <= 1500 | 712 | signoff, runs/016, a3d658d |
+| coverage, 90 % of lines and branches | passes | signoff, runs/016, a3d658d |
+| mutants | bars met; survivors: `s4_valid` and `s2_ref_load` reset removal (unobservable, see Open) | signoff, runs/016, a3d658d |
+| setup slack, aged slow corner | -0.0085 ns, 1 endpoint (lane 6 `rot_i[0]` to `write_i[11]`) (open) | signoff, runs/016, a3d658d |
+| readout outputs, no credit for clock latency | setup and hold met | signoff, runs/016, a3d658d |
+| hold, both modes, all corners | met (0.062 ns at the fast corner) | signoff, runs/016, a3d658d |
+| data slew, capacitance, fanout | one net at 0.868 ns of slew (open); capacitance and fanout met | signoff, runs/016, a3d658d |
+| clock slew and clock skew at port registers | pass: 132.5 ps at typical (limit 150 ps), port registers within 0.189 ns of the mean; core_clk skew 1.54 ns with the ECO's useful skew | signoff, runs/016, a3d658d |
+| clock domain crossings | pass | signoff, runs/016, a3d658d |
+| DRC, LVS, routing, parasitics, antenna, IR, power | pass: DRC (0 violations, 2,194 s), LVS, routing, parasitics, antenna, IR (0.18 %), power 131.4 mW on the workload | signoff, runs/016, a3d658d |
+| scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, shift run of every chain passes | scan report, runs/016 |
+| carrier loop within six cycles | 6 (`make loop-cycles`) | runs/016 |
+| trunk on Metal4 and Metal5 at double width | 3,637.9 um off layer in 232 nets, and 78 faults on 42 skew nets without the trunk rule (open) | trunk report, runs/016 |
+| transitions, data 0.6 ns and clock 0.3 ns | data 0.795 ns at one net (open); clock network at most 0.291 ns, at the aged slow corner on the flow's extraction | transition report, runs/016 |
+| four-state, final netlist | passes on RTL and final netlist, `scan_out` included | fourstate, runs/016 |
+| hand-off models against flat timing | every view reads back | handoff-check, runs/016 |
 
 ### RTL freeze
 
@@ -100,9 +101,10 @@ corrected planned size is 44,200 cells (doc/plan.rst, Size).
   paths into the loop's detector miss setup again (Open).
 - Crossings: scan stitching ends no head segment on a synchronizer's first
   stage (580b391); passes in runs/014 and runs/015.
-- Hold, both modes, every corner: the routed ECO runs in two rounds, the
-  first with the placement estimate for the nets that it makes, the second on
-  parasitics extracted after the first (c6e2f4d); met in runs/014 and runs/015.
+- Hold, both modes, every corner: the routed ECO runs in rounds, the first
+  with the placement estimate for the nets that it makes, the later ones on
+  parasitics extracted after the round before (c6e2f4d, a3d658d); met in
+  runs/014, runs/015 and runs/016.
 - Readout outputs: the response clock gate takes the readout branch's root
   net, 0.115 ns earlier at the tree stage (c6e2f4d); output setup and hold are
   met in runs/014 and runs/015.
@@ -111,9 +113,14 @@ corrected planned size is 44,200 cells (doc/plan.rst, Size).
   series; no chain of three formed at any stage of runs/015.
 - Routed ECO slews: delay cells and the two weakest buffers are barred from
   its slew repair, nets still over 90 % of the limit get an `sg13g2_buf_8`
-  at their driver, and round 2 judges the nets it changed on the placement
-  estimate (1297159, 101ef88). The flow's final report of runs/015 lists one
-  net at 0.61 ns, against 20 pins up to 1.6 ns at runs/014's sign-off.
+  at their driver, and the later rounds judge the nets they changed on the
+  placement estimate (1297159, 101ef88, a3d658d). One net is left in
+  runs/016 (Open), against 20 pins up to 1.6 ns at runs/014's sign-off.
+- Routed ECO setup: the second and third rounds give a failing register a
+  later clock (useful skew, `sg13g2_buf_2` ahead of its clock pin while its
+  outputs keep 0.05 ns) before any other repair (a3d658d). In runs/016 it
+  put 80 buffers at 38 registers and took setup from -0.385 ns on 33
+  endpoints (runs/015) to -0.0085 ns on one.
 - Clock leaf buffers are `sg13g2_buf_8` (`CTS_SINK_BUFFER`): the worst clock
   buffer input on the tree stage's estimate fell from 0.598 to 0.449 ns
   (runs/015 V7).
@@ -124,43 +131,44 @@ corrected planned size is 44,200 cells (doc/plan.rst, Size).
   only stages after global placement, and docs.
 
 ### Open
-- Setup (-0.385 ns, 33 endpoints, runs/015): lane 0's rotator products, the
-  lanes' rotated values to the loop's detector, lane 0's write data and lane
-  2's window to its first sum-tree stage, paths of up to 20 cells, most of
-  them minimum-size XOR and AND-OR cells. Global
-  placement draws the windows and sum trees of the four lanes of a side
-  together toward the code register copy that they share, far from their
-  bands (runs/011). Lane regions made the placer diverge (runs/011 E3).
-  Detaching the code loads during placement (E4) and holding a code repeater
-  per lane and code bit in each band (runs/013 V2 to V4, runs/015 V5b,
-  `CODE_REPEATERS`, off) keep each lane in its band, but global route then
-  read -1.389 ns against -0.753 ns without them (runs/015), on lane 7's write
-  data to its peak compare, lane 0's second sum-tree stage and the loop.
-  Holding the code register copies in the centre channel as well
-  (`CODE_REGISTER_PLACE`, off) was run only to the tree stage (runs/015 V6).
-  The kit has no adder and no XOR larger than `sg13g2_xor2_1`, so a
-  sum-tree stage of 17 cells takes about 6.8 ns of the 7.29 ns period at the
-  aged slow corner (runs/015 V5b).
-- Slew: 3 pins of one net at 0.606 ns at sign-off (runs/015), an
-  `sg13g2_xor2_1` whose load buffer the second ECO round's `repair_design`
-  added; the round judged that net on the placement estimate, which read it
-  under 0.54 ns. The project's transition report passes on runs/015 (data
-  at most 0.558 ns, clock network at most 0.292 ns, on the flow's
-  extraction).
+- Setup (-0.0085 ns, one endpoint, runs/016): lane 6's `rot_i[0]` to its
+  `write_i[11]`, at +0.01 ns before the ECO's third round. The lanes'
+  one-cycle paths are up to 20 cells, most of them minimum-size XOR and
+  AND-OR cells (the kit has no adder and no XOR larger than
+  `sg13g2_xor2_1`), and the routed ECO's useful skew carries them. The
+  attempts before it are listed in the setup row of signoff/pending.
+- Slew: one net at 0.868 ns at sign-off (runs/016), `sg13g2_a22oi_1`
+  `_35565_` in lane 0's rotator. The rows round it are 98 to 99 % used after
+  the tree and the repairs, so legalization put the ECO's buffer for it 95
+  um (second round) and 114 um (third round) from the driver. The same
+  crowding placed skew buffers up to 130 um from their registers; 67 tiles
+  of 40 by 40 um are over 90 % used. The cause is placement density in the
+  lanes' logic, which leaves the ECO no room (runs/016).
+- Transition report: fails on the same net (0.795 ns on the flow's
+  extraction); the clock network is within 0.3 ns.
+- Trunk: 3,637.9 um off Metal4 and Metal5 in 232 nets (runs/016; runs/015:
+  3,032.5 um), and 78 faults on 42 nets between chained skew buffers, which
+  the report counts as trunk and which carry no trunk rule. Read on runs/015:
+  every ECO round reroutes all trunk nets whole (2,027.9 um before the ECO),
+  an incremental global route put one trunk net's guide on Metal3, trunks
+  crowd the Metal4 columns at macro edges, and pin escapes step round the
+  grid's via stacks. None of the proposed fixes has been run through sign-off
+  (runs/016, section Trunk wire).
+- runs/016 is not one clean run: the stages to the routed database are of
+  537fab8, the rest of a3d658d in the same build.
 - Rebuffer chains: setup repair no longer uses the rebuffer move after the
-  clock tree (`repair_setup`), and no chain formed in runs/015. The
-  placement stage keeps the stock moves, since with repair_setup's set it
+  clock tree (`repair_setup`), and no chain formed in runs/015 or runs/016.
+  The placement stage keeps the stock moves, since with repair_setup's set it
   removed a buffer and the tree stage then stopped on a stale pin (ORD-2018);
   removing chains after the fact still breaks the next stage (runs/013).
 - The routed ECO's own setup figure is optimistic: its moves make nets that it
   reads without wire. It judges the nets it changed on the placement estimate
   for slew only.
-- Readout branch: the plan's 1.5 ns mean cannot be reached from the present
-  tree (1.816 ns at the tree stage, from the earliest tree buffer); the
-  outputs meet their budget regardless.
-- Trunk: 3,032.5 um off Metal4 and Metal5 in 190 nets (runs/015; runs/014:
-  3,711.3 um): pin escapes, local connections and jogs that the detailed
-  router makes off the trunk guides.
+- Readout branch: the clock report of runs/016 (and of runs/015) gives the
+  branch's 50 registers a mean late arrival of 1.469 ns at the aged slow
+  corner, against the plan's 1.5 ns, but spread from 1.098 to 1.654 ns; the
+  tree stage of runs/015 read 1.816 ns on the placement estimate. The
+  outputs meet their budget.
 - Mutants `s4_valid` and `s2_ref_load` reset removal survive: each register
   reloads every cycle from a reset register while the clock runs in reset, so
   no legal test shows them.
@@ -180,7 +188,7 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 |---|---|
 | `make place` | derives the aged views, synthesizes and places into build/cir/ |
 | `make finish gds` | continues through clock trees, routing and fill to build/cir/final.odb, .def, .v, .spef and final.gds |
-| `make eco` | repairs slew, setup and hold on the routed database in two rounds: on its extracted parasitics and the placement estimate, then on the parasitics extracted after the first round; each round buffers the nets still near the slew limit |
+| `make eco` | repairs slew, setup and hold on the routed database in three rounds: on its extracted parasitics and the placement estimate, then twice on the parasitics extracted after the round before, with useful skew first; each round buffers the nets still near the slew limit |
 | `make signoff` | rebuilds everything, runs `signoff run signoff/cir.toml` and then every project script (`make -k`) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan-report scan-shift` | traces the eight chains and flushes a pattern through each in `shift` |
