@@ -208,6 +208,48 @@ Not checked here: the flow's trunk fixes and any change to the placement
 density. The next run has to leave room in the lanes' logic for the tree
 and the repairs before the ECO can mend a net there.
 
+Crowding in the lanes' logic
+----------------------------
+
+The share of each 40 by 40 um tile of rows that cells take (cells counted in
+the tile that holds their centre, an own odb script on this run's
+databases):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - fullest tile
+     - tiles over 90 %
+   * - ``3_1_global`` (global placement)
+     - 0.72
+     - 0
+   * - ``3_2_stitch``
+     - 1.55 (east edge, x 2160 to 2200 um)
+     - 2
+   * - ``3_place`` (after the placement stage)
+     - 1.14
+     - 46
+   * - ``5_1_grt``
+     - about 1.1
+     - 65
+   * - ``6_3_eco`` (E3)
+     - 1.13
+     - 67
+
+The tiles fill in the placement stage. Its first legalization, after
+``repair_design`` had added 1,491 buffers in 100 nets, moved cells 11.5 um
+on average and up to 269 um, and raised the wire length by 9 %. Global
+placement had stopped at its overflow of 0.1, with the timing-driven target
+density raised from 0.60 to 0.65. The strip x 1040 to 1280, y 1120 to
+1160 um in the centre channel went from 4,677 to 8,600 um2 of cells in that
+stage. The fullest tiles lie in the centre channel (x 1000 to 1280 um) and at
+the east and west edges.
+
+Trial P3 put an incremental global placement after the placement stage's
+setup repair. It changed nothing: every instance was already placed, and
+the placer skips its incremental mode then (GPL-0156).
+
 Trunk wire off Metal4 and Metal5
 --------------------------------
 
@@ -247,7 +289,16 @@ analysis at 2 threads, no routing run):
   the power grid's Metal1 to TopMetal1 via stacks, which close about seven
   Metal4 tracks each.
 
-None of the proposed fixes has been run: a full global route after the
-incremental rounds, an ECO that reroutes only the trunk nets that its cells
-touch, a Metal4 adjustment beside the macro edges, and fewer via-stack
-columns in the power grid (against its IR drop).
+Trial E4 ran the three ECO rounds from this run's routed database with the
+trunk nets rerouted only where a new or moved cell lay within 10 um of one of
+their cells (and useful skew at endpoints under 0.05 ns). Round 1 passed;
+round 2 stopped in detailed routing with DRT-0206 (checkConnectivity), with
+kept trunk nets such as ``clknet_7_13__leaf_core_clk_regs`` and
+``delaynet_69_core_clk`` left with pins not reached. That is the failure
+that made the ECO reroute every trunk net whole (2732bd2), so the proximity
+rule is not enough and is not kept. It also showed that useful skew stopped
+on an output port endpoint (``rd_img_sel``), fixed in cbecc82.
+
+Not run: a full global route after the incremental rounds, a Metal4
+adjustment beside the macro edges, and fewer via-stack columns in the power
+grid (against its IR drop).

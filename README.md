@@ -126,9 +126,8 @@ corrected planned size is 44,200 cells (doc/plan.rst, Size).
   (runs/015 V7).
 - CI: function checks beside the flow through global placement and stitching,
   floorplan and scan checks there, `signoff run --early`; a dry run of
-  `.ci/run` on a fresh clone of 1297159 with an empty HOME passed in 1,671 s
-  (`THREADS=4`, beside the runs/015 clean run). The later commits change
-  only stages after global placement, and docs.
+  `.ci/run` on a fresh clone of 788f70f with an empty HOME passed in 1,197 s
+  (`THREADS=4`). The later commits change docs and records only.
 
 ### Open
 - Setup (-0.0085 ns, one endpoint, runs/016): lane 6's `rot_i[0]` to its
