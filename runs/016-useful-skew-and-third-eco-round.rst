@@ -248,7 +248,26 @@ the east and west edges.
 
 Trial P3 put an incremental global placement after the placement stage's
 setup repair. It changed nothing: every instance was already placed, and
-the placer skips its incremental mode then (GPL-0156).
+the placer skips its incremental mode then (GPL-0156). Two more trials ran
+global placement and the placement stage from this run's ``2_pdn.odb`` (7
+threads each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result after the placement stage
+   * - P1: ``PLACE_DENSITY`` = 0.50
+     - the placer raised it to 0.60 (GPL-0302: too low for the free area
+       with the cells' padding); result as above, 46 tiles over 90 %
+   * - P5: global placement to an overflow of 0.05 (411 iterations against
+       360)
+     - 49 tiles over 90 %, the first legalization again 11.6 um on average
+       and up to 269 um; setup -0.01 ns against +0.08 ns
+
+Neither is kept. With the cells' padding the placer cannot spread further,
+so the room has to come from the legalization and the placement stage's
+repairs themselves, which is the next work.
 
 Trunk wire off Metal4 and Metal5
 --------------------------------

@@ -43,3 +43,6 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 016-E2,working tree before a3d658d (useful skew first in round 2; slew buffers at drivers),ECO round 2 (flow extraction),-0.02,-0.07,-0.03,,0 markers,,151143,74 skew buffers at 32 registers; 6 setup endpoints; hold at a skewed register's scan input; slew 1.09 ns on a buffer placed 95 um from its driver
 016-E3,a3d658d round 3 on E2,ECO round 3 (flow extraction),-0.01,-0.01,0.06,,0 markers,,151158,6 more skew buffers; one setup endpoint; slew 0.87 ns on the same driver in lane 0's rotator (rows 98 to 99 % used)
 016-routed (537fab8 to the routed database; a3d658d from its extraction),a3d658d,signoff (make route then make signoff in one fresh build),-0.0085,-0.0085,0.062,0,DRC pass; LVS and routing pass,1089603,151150,SIGNOFF FAIL: setup one endpoint; slew one net at 0.868 ns in lane 0's rotator (rows 98 to 99 % used); useful skew 80 buffers at 38 registers; trunk report 3637.9 um and 78 faults on skew nets; transition report fails on the same net; power 131.35 mW
+016-E4,cbecc82 with trunk nets rerouted only near ECO cells and skew below 0.05 ns,ECO round 2 (stopped),,,,,DRT-0206 checkConnectivity on kept trunk nets,,,not kept
+016-P1,PLACE_DENSITY=0.50 (placer raised it to 0.60),detailed placement,0.08,0.00,-0.50,,not run,,61230,46 tiles of 40 um over 90 % used; same as the routed run
+016-P5,global placement overflow 0.05,detailed placement,-0.01,-0.01,,,not run,,,49 tiles over 90 %; legalization 11.6 um average and 269 um at most
