@@ -141,8 +141,10 @@ corrected planned size is 44,200 cells (doc/plan.rst, Size).
   the tree and the repairs, so legalization put the ECO's buffer for it 95
   um (second round) and 114 um (third round) from the driver. The same
   crowding placed skew buffers up to 130 um from their registers; 67 tiles
-  of 40 by 40 um are over 90 % used. The cause is placement density in the
-  lanes' logic, which leaves the ECO no room (runs/016).
+  of 40 by 40 um are over 90 % used. None is after global placement; 46 are
+  after the placement stage, whose first legalization moves cells 11.5 um on
+  average. A lower density (the placer keeps 0.60 with the cells' padding)
+  and a tighter overflow did not help (runs/016 P1, P5).
 - Transition report: fails on the same net (0.795 ns on the flow's
   extraction); the clock network is within 0.3 ns.
 - Trunk: 3,637.9 um off Metal4 and Metal5 in 232 nets (runs/016; runs/015:
