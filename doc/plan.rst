@@ -514,12 +514,17 @@ The routed database is repaired in three rounds (flow/eco.tcl), each on the
 parasitics extracted after the round before. The paths that still fail there
 are logic-deep, and the registers at their ends have slack on the paths that
 they launch, so the second and third rounds clock such a register later
-before any other repair (useful skew). An ``sg13g2_buf_2`` is placed ahead of
-its clock pin, about 0.11 ns at the aged slow corner, and more follow in
-series, up to four a round, while its input still fails and its outputs keep
-0.05 ns after one more step. Hold repair follows in the same round, since a
-later clock shortens the hold margin of every path into the register, scan
-shift included.
+before any other repair (useful skew). Each register whose input is within
+0.05 ns of failing gets one cell ahead of its clock pin, taken up a ladder
+(``sg13g2_buf_2``, ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
+``sg13g2_dlygate4sd3_1``: about 0.12, 0.24, 0.32 and 0.65 ns at the aged
+slow corner) while its input still fails and its outputs keep 0.05 ns. One
+cell, not a chain, so that no clock net between skew cells has buffers alone
+for loads (the trunk report counts such a net as a trunk). Hold repair follows
+in the same round, since a later clock shortens the hold margin of every path
+into the register, scan shift included. A slew buffer that legalization
+places more than 15 um from its driver is taken back there as an
+``sg13g2_buf_4``, which fits gaps that an ``sg13g2_buf_8`` does not.
 
 The ``core_clk`` trunk runs down the centre channel on Metal4 and along each
 band on Metal5, both at double width by a non-default rule, so it crosses no

@@ -123,17 +123,39 @@ proc buffer_slow_nets {{scope all} {skip {}}} {
 # AND-OR, the kit having no adder and no larger XOR), and every register at their ends
 # had room on the paths that it launches: in runs/015's final database the 33 failing
 # registers needed up to 0.385 ns and had 0.48 to 5.0 ns of setup slack at their
-# outputs and 0.27 to 0.79 ns of hold at their inputs. Each such register gets up to
-# four sg13g2_buf_2 in series ahead of its clock pin, one at a time while its input still
-# fails and its output keeps the margin after one more step; hold repair follows.
+# outputs and 0.27 to 0.79 ns of hold at their inputs. Each such register gets one cell
+# ahead of its clock pin, taken up a ladder of delays (about 0.11, 0.20, 0.28 and 0.58 ns
+# at the aged slow corner into one register) while its input still fails and its output
+# keeps the margin; a step that takes the output under the margin is undone. One cell per
+# register, not a chain: runs/016 chained up to four sg13g2_buf_2, and the trunk report
+# counted the 42 nets between them as trunk nets without the trunk rule. The ladder starts
+# at the delay cells when the register is its clock net's only load, since a buffer there
+# would leave that net with buffers alone for loads. Hold repair follows.
+proc register_slacks {flop} {
+  set d_slack 1e9
+  foreach p [get_pins -of_objects [get_cells $flop] -filter "direction==input"] {
+    if {[get_name $p] eq "CLK"} { continue }
+    set s [get_property $p slack_max]
+    if {$s < $d_slack} { set d_slack $s }
+  }
+  set q_slack 1e9
+  foreach p [get_pins -of_objects [get_cells $flop] -filter "direction==output"] {
+    set s [get_property $p slack_max]
+    if {$s < $q_slack} { set q_slack $s }
+  }
+  return [list $d_slack $q_slack]
+}
 proc useful_skew {} {
   set margin 0.05
-  set cell sg13g2_buf_2
-  set max_cells 4
+  set ladder {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set first_step 0.12
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set ends {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(SETUP_MARGIN_NS)] {
+  # Registers within the margin are taken too: rerouting moves slack by about 0.02 ns, and
+  # runs/016's last failing endpoint (lane 6 write_i[11]) was at +0.01 ns before the third
+  # round and -0.0085 ns after it.
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
     lappend ends [get_full_name [get_property $path endpoint]]
   }
   set flops [dict create]
@@ -149,40 +171,50 @@ proc useful_skew {} {
     dict set flops [get_full_name $inst] 1
   }
   set added 0
-  set step 0.2
   foreach flop [dict keys $flops] {
     set clk [get_pins $flop/CLK]
     set inst [sta::sta_to_db_inst [get_cells $flop]]
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    for {set n 0} {$n < $max_cells} {incr n} {
-      set d_slack 1e9
-      foreach p [get_pins -of_objects [get_cells $flop] -filter "direction==input"] {
-        if {[get_name $p] eq "CLK"} { continue }
-        set s [get_property $p slack_max]
-        if {$s < $d_slack} { set d_slack $s }
-      }
-      set q_slack 1e9
-      foreach p [get_pins -of_objects [get_cells $flop] -filter "direction==output"] {
-        set s [get_property $p slack_max]
-        if {$s < $q_slack} { set q_slack $s }
-      }
-      if {$d_slack >= $margin} { break }
-      if {$q_slack - $step < $margin} {
-        puts "eco: skew at $flop stops, data [format %.3f $d_slack], launch [format %.3f $q_slack]"
+    lassign [register_slacks $flop] d_slack q_slack
+    if {$d_slack >= $margin} {
+      continue
+    }
+    if {$q_slack - $first_step < $margin} {
+      puts "eco: no skew at $flop, data [format %.3f $d_slack], launch [format %.3f $q_slack]"
+      continue
+    }
+    set rungs $ladder
+    set clock_net [sta::sta_to_db_net [get_nets -of_objects $clk]]
+    if {[llength [$clock_net getITerms]] < 3} {
+      set rungs [lrange $ladder 1 end]
+    }
+    set before [get_property $clk arrival_max_rise]
+    set name eco_skew_$::env(ECO_TO)_[incr ::eco_skew_count]
+    insert_buffer -buffer_cell [lindex $rungs 0] -load_pins [list $clk] -location [list $x $y] \
+      -buffer_name $name -net_name $name
+    set skew_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clk] -filter "direction==output"]]
+    set used [lindex $rungs 0]
+    incr added
+    foreach cell [lrange $rungs 1 end] {
+      lassign [register_slacks $flop] d_slack q_slack
+      if {$d_slack >= $margin} {
         break
       }
-      set before [get_property $clk arrival_max_rise]
-      set name eco_skew_$::env(ECO_TO)_[incr ::eco_skew_count]
-      insert_buffer -buffer_cell $cell -load_pins [list $clk] -location [list $x $y] \
-        -buffer_name $name -net_name $name
-      set step [expr {max(0.1, [get_property $clk arrival_max_rise] - $before)}]
-      incr added
-      puts "eco: $name at $flop, data [format %.3f $d_slack] launch [format %.3f $q_slack], clock later by [format %.3f $step]"
+      replace_cell $skew_cell $cell
+      lassign [register_slacks $flop] d_next q_next
+      if {$q_next < $margin} {
+        replace_cell $skew_cell $used
+        puts "eco: skew at $flop stops at $used, $cell would leave launch [format %.3f $q_next]"
+        break
+      }
+      set used $cell
     }
+    lassign [register_slacks $flop] d_slack q_slack
+    puts "eco: [get_full_name $skew_cell] $used at $flop, clock later by [format %.3f [expr {[get_property $clk arrival_max_rise] - $before}]], data [format %.3f $d_slack], launch [format %.3f $q_slack]"
   }
-  puts "eco: $added clock buffers for useful skew at [dict size $flops] registers"
+  puts "eco: $added cells for useful skew at [dict size $flops] registers"
 }
 
 # Hold the placed cells, so that only new and resized cells move
@@ -331,7 +363,62 @@ foreach inst [$block getInsts] {
 if {[llength $padded] > 0} {
   set_placement_padding -instances $padded -left 1 -right 1
 }
+# Legalize, then take each new slew buffer that landed more than 15 um from its driver back
+# there one size smaller (sg13g2_buf_4) without padding, and legalize again. Not smaller
+# still: several slow nets are driven by an sg13g2_buf_2 already. With every old cell held, runs/016 placed lane 0's sg13g2_buf_8 at sg13g2_a22oi_1
+# _35565_ 95 um away in the second round and its next one 114 um away in the third
+# (0.868 ns at sign-off), the rows there being 98 to 99 % used; on runs/016's first-round
+# database an sg13g2_buf_4 there lands 12.5 um from the driver. In trial X6 of runs/017 the
+# first round's 25 buffers landed up to 60.5 um away; 23 were farther than 15 um, and as
+# sg13g2_buf_4 they landed up to 45.9 um away.
+# Old cells are not moved to make room: freeing the logic cells beside the far buffers
+# moved 225 cells, and the incremental global route stopped on GRT-0183 after dropping the
+# trunk rule of two leaf clock nets (trials X1 to X4 of runs/017).
+proc eco_cell_places {block eco_to} {
+  set places {}
+  foreach inst [$block getInsts] {
+    if {[string match "eco_slew_${eco_to}_*" [$inst getName]]} {
+      lappend places [list $inst {*}[$inst getLocation]]
+    }
+  }
+  return $places
+}
+proc far_cells {block places limit} {
+  set far {}
+  set farthest 0
+  foreach place $places {
+    lassign $place inst x y
+    lassign [$inst getLocation] x2 y2
+    set distance [expr {(abs($x2 - $x) + abs($y2 - $y)) / double([$block getDbUnitsPerMicron])}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $limit} {
+      lappend far $place
+      puts "eco: [$inst getName] legalized [format %.1f $distance] um from its place"
+    }
+  }
+  puts "eco: [llength $places] slew buffers legalized at most [format %.1f $farthest] um from their places"
+  return $far
+}
+set places [eco_cell_places $block $eco_to]
 detailed_placement
+set far [far_cells $block $places 15]
+foreach smaller {sg13g2_buf_4} {
+  if {[llength $far] == 0} {
+    break
+  }
+  set cells {}
+  foreach place $far {
+    lassign $place inst x y
+    set cell [get_cells [$inst getName]]
+    replace_cell $cell $smaller
+    $inst setLocation $x $y
+    lappend cells $cell
+  }
+  set_placement_padding -instances $cells -left 0 -right 0
+  puts "eco: [llength $far] slew buffers taken back to their drivers as $smaller"
+  detailed_placement
+  set far [far_cells $block $places 15]
+}
 check_placement -verbose
 # Drop the padding once legalized: the fillers placed later may abut these cells, and the
 # final check_placement then failed its padding check on one of them (runs/014).
