@@ -46,3 +46,10 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 016-E4,cbecc82 with trunk nets rerouted only near ECO cells and skew below 0.05 ns,ECO round 2 (stopped),,,,,DRT-0206 checkConnectivity on kept trunk nets,,,not kept
 016-P1,PLACE_DENSITY=0.50 (placer raised it to 0.60),detailed placement,0.08,0.00,-0.50,,not run,,61230,46 tiles of 40 um over 90 % used; same as the routed run
 016-P5,global placement overflow 0.05,detailed placement,-0.01,-0.01,,,not run,,,49 tiles over 90 %; legalization 11.6 um average and 269 um at most
+017-X1,4d9bf3c draft: logic cells freed round every new slew buffer,ECO round 1 (stopped),,,,,GRT-0183 in the incremental global route,,,325 cells moved or resized; 1192 nets rerouted; not kept
+017-X2,4d9bf3c draft: cells freed round far slew buffers (registers included),ECO round 1 (stopped),,,,,GRT-0183,,,294 moved; 1140 nets rerouted; not kept
+017-X3,4d9bf3c draft: as X2 with skew cells in round 2,ECO round 2 (stopped),,,,,GRT-0183,,,skew cells still up to 94.4 um away; not kept
+017-X4,4d9bf3c draft: logic cells freed in the far buffer's rows only,ECO round 1 (stopped),,,,,GRT-0183,,,225 moved; 1028 nets rerouted; not kept
+017-X5,4d9bf3c draft: one-cell skew ladder only,ECO rounds 1 to 3 and finish (own STA on the flow extraction),0.02,0.00,0.05,,0 markers,,,slew 0.78 ns at _35565_ (its buffer 121.7 um away)
+017-X6,4d9bf3c draft: ladder and far slew buffers to buf_4 then buf_2,ECO round 1 (stopped),,,,,,,,13 buffers still over 15 um as buf_2; buf_2 step dropped
+017-routed (5d6b8e1 to the routed database; 4d9bf3c from its extraction),4d9bf3c,signoff (make route then make signoff in one fresh build),0.0186,0.0,0.055,0,DRC pass; LVS and routing pass,1088921,151087,SIGNOFF FAIL: clocks (304.55 ps at typical at 4 lane 0 registers whose skew delay cells landed 92.6 to 112.1 um away); setup and slews met; trunk report 2893.6 um; transition report clock 0.495 ns; power 131.18 mW

@@ -1,0 +1,267 @@
+One skew cell per register and smaller slew buffers in full rows
+=================================================================
+
+runs/016 ended with setup at -0.0085 ns on one endpoint, one net at 0.868 ns
+of slew, and two project scripts failing: the trunk report (3,637.9 um off
+layer, and 78 faults on 42 nets between chained skew buffers) and the
+transition report (the same slow net).
+
+Cause
+-----
+
+- Slew: the ECO puts an ``sg13g2_buf_8`` (6.24 um wide, one free site kept
+  on each side) beside each slow driver. Lane 0's ``sg13g2_a22oi_1``
+  ``_35565_`` sits in rows that are 98 to 99 % used, so legalization, which
+  holds every old cell, placed the buffer 95 um away in the second round and
+  the next one 114 um away in the third. An own odb script on runs/016's
+  first-round database (``6_1_eco.odb``, 1 to 2 threads) inserted one buffer
+  at that driver, with every old cell held, and legalized:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - buffer
+       - landed from the driver (um)
+     * - ``sg13g2_buf_8``
+       - 100.5
+     * - ``sg13g2_buf_4``
+       - 12.5
+     * - ``sg13g2_buf_2``, ``sg13g2_buf_1``
+       - 10.5
+     * - ``sg13g2_buf_8``, logic cells within 10 um freed
+       - 7.5 (three cells moved: 5.8, 5.8 and 38.3 um)
+
+- Skew faults: runs/016's useful skew strung up to four ``sg13g2_buf_2`` in
+  series ahead of a register's clock pin. The net between two of them has a
+  buffer alone for its load, so the trunk report counts it as a trunk net,
+  and it carries no trunk rule.
+- Setup: the last failing endpoint (lane 6 ``write_i[11]``) was at +0.01 ns
+  before the third round, outside the registers that the ECO skews (slack
+  under 0), and the third round's reroute moved it to -0.0085 ns.
+
+Fix
+---
+
+flow/eco.tcl (4d9bf3c):
+
+- Useful skew gives each register one cell ahead of its clock pin, taken up
+  a ladder (``sg13g2_buf_2``, ``sg13g2_dlygate4sd1_1``,
+  ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``; about 0.12, 0.24, 0.32
+  and 0.65 ns at the aged slow corner with one register as load) with
+  ``replace_cell``, while its input fails and its outputs keep 0.05 ns; a
+  step that takes the outputs under 0.05 ns is undone. The ladder starts at
+  the delay cells when the register is its clock net's only load.
+- Registers within 0.05 ns of failing are skewed too, not only failing ones.
+- A slew buffer that legalization places more than 15 um from its driver is
+  taken back there as an ``sg13g2_buf_4`` without padding, and the new cells
+  are legalized again. Old cells stay held.
+
+Trials
+------
+
+From runs/016's databases (``5_2_route.odb`` and its extraction, or its
+first-round ``6_1_eco``), with the flow of the working tree outside the
+repository's build, at pinned thread counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - what it showed
+   * - X0: round 2 from runs/016's round 1, ladder, logic cells freed round
+       every new slew and skew cell (3 threads)
+     - the ladder put one cell at each of 32 registers (12 ``sg13g2_buf_2``
+       steps up to ``sg13g2_dlygate4sd3_1`` at ``u_loop.error_value[13]``:
+       0.648 ns later, data from -0.400 to +0.150 ns, launch from 0.942 to
+       0.290 ns). 1,049 cells freed; skew cells still landed up to 106 um
+       from their registers, whose neighbours are registers. Stopped for X3
+   * - X1: rounds 1 to 3 from ``5_2_route``, logic cells within 10 um tiles
+       of every new slew cell freed (5 threads)
+     - round 1 freed 278 cells, moved or resized 325 (116 in runs/016),
+       rerouted 1,192 nets (847); the incremental global route dropped the
+       trunk rule of three leaf clock nets (GRT-0273) and stopped on
+       GRT-0183 (heap underflow in 3D maze routing, ``net25698``)
+   * - X2: as X1, freeing only round the slew cells that landed over 15 um
+       away, registers included (4 threads)
+     - 23 of 25 landed over 15 um away (up to 60.5 um); after freeing 296
+       cells all were within 14.7 um, but 294 cells moved, 1,140 nets were
+       rerouted and global routing stopped on GRT-0183 again
+   * - X3: as X2 in round 2 from runs/016's round 1, skew cells included
+       (3 threads)
+     - 873 cells freed round 41 far cells; skew cells still up to 94.4 um
+       away; GRT-0183 on a lane 6 gated clock net
+   * - X4: as X2, freeing only logic cells in the buffer's row and the rows
+       beside it, 10 um either way (4 threads)
+     - 119 freed, 225 moved, 1,028 nets rerouted; GRT-0183 on
+       ``net22957``
+   * - X5: rounds 1 to 3 and the finish with the ladder alone (slew buffers
+       as in runs/016; 4 threads: rounds 2,541, 1,585 and 1,236 s)
+     - own STA on its final database with the flow's extraction (3
+       threads): setup +0.02 ns, no failing endpoint; hold 0.05 ns; slew
+       0.78 ns at ``_35565_`` again, its third-round buffer 121.7 um away
+   * - X6: as X5, far slew buffers taken back as ``sg13g2_buf_4`` and then
+       ``sg13g2_buf_2`` (4 threads)
+     - round 1: 23 of 25 buffers over 15 um away (up to 60.5 um); as
+       ``sg13g2_buf_4`` 17 still over 15 um, up to 45.9 um; as
+       ``sg13g2_buf_2`` 13 still over 15 um, up to 39.3 um. Stopped: several slow nets are driven by an
+       ``sg13g2_buf_2`` already, so a buffer of that size there would mend
+       nothing; the release build ran the ``sg13g2_buf_4`` step alone
+
+Freeing old cells makes room, but each moved cell's nets are rerouted, and
+in all four trials the incremental global route then met enough crowding in
+the lanes to drop the trunk rule of leaf clock nets and stop. The flow keeps
+every old cell held.
+
+Routed run
+----------
+
+A fresh clone with an empty ``build/`` and HOME ran ``make route`` of 5d6b8e1
+(``THREADS=9``) and then ``make signoff`` of 4d9bf3c (``THREADS=11``) in the
+same build. Nothing before the routed database's extraction ran again, so
+this is not one clean run of one commit. The first ECO round gave the same
+figures as X6's round 1 on runs/016's routed database (made at 12 threads):
+25 slew buffers, at most 60.5 um away, 23 taken back as ``sg13g2_buf_4``,
+then at most 45.9 um. Stage times (build/cir/reports/stage_times.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - s
+   * - global placement
+     - 880
+   * - detailed placement
+     - 186
+   * - clock trees
+     - 455
+   * - global route
+     - 454
+   * - detailed route
+     - 2,461
+   * - ECO rounds 1, 2, 3
+     - 1,989, 1,411, 488
+   * - three extractions
+     - 125
+   * - finish, GDS
+     - 103, 13
+   * - sign-off
+     - 2,115
+   * - project scripts
+     - 878
+
+ECO: round 2 put one cell at each of 37 registers (the ladder up to
+``sg13g2_dlygate4sd3_1``) and 28 slew buffers (12 taken back as
+``sg13g2_buf_4``; lane 0's buffer at ``_35565_`` from 107.8 um to within
+15 um); round 3 one cell and no slew buffer. No routing marker after any
+round.
+
+Sign-off ended in SIGNOFF FAIL: 26 passed; failed: slack and electrical, each
+only because its pending row no longer had anything under it (setup and slews
+are met), and clocks::
+
+    fail slew/func/typ_1p20V_25C: 304.55 ps (at most 150),
+      g_lane[0].u_lane.u_rotator.product_is[9]$_DFF_P_/CLK; 4 of 7592 pins over
+    fail slew/shift/typ_1p20V_25C: (the same pins)
+
+The two stale rows were removed afterwards and the record rewritten from
+this build (``signoff run --only ... record --record``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - runs/016
+     - runs/017
+   * - setup, aged slow (ns)
+     - -0.0085, 1 endpoint
+     - +0.0186, met
+   * - hold, fast (ns)
+     - 0.062
+     - 0.055
+   * - data slew pins over 0.6 ns
+     - 2 (0.868 ns)
+     - 0
+   * - clock slew at typical (ps)
+     - 132.5
+     - 304.6 at 4 pins (limit 150)
+   * - ``core_clk`` skew at sign-off (ns)
+     - 1.54
+     - 1.64
+   * - power (mW)
+     - 131.4
+     - 131.2
+   * - IR drop
+     - 0.18 %
+     - 0.18 %
+   * - DRC, LVS
+     - pass
+     - pass (DRC 0 violations, 2,111 s)
+
+The four clock pins over the limit, read at typical with an own STA session
+on the final database and SPEF (2 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register (lane 0)
+     - skew cell
+     - distance (um)
+     - slew (ps)
+   * - ``product_is[9]``
+     - ``sg13g2_dlygate4sd2_1``
+     - 111.8
+     - 304.6
+   * - ``product_is[11]``
+     - ``sg13g2_dlygate4sd1_1``
+     - 109.5
+     - 270.5
+   * - ``product_is[10]``
+     - ``sg13g2_dlygate4sd3_1``
+     - 112.1
+     - 202.2
+   * - ``write_q[13]``
+     - ``sg13g2_dlygate4sd1_1``
+     - 92.6
+     - 154.8
+   * - ``write_q[11]`` (within the limit)
+     - ``sg13g2_dlygate4sd3_1``
+     - 79.8
+     - 113.0
+   * - ``write_q[9]`` (within the limit)
+     - ``sg13g2_buf_2``
+     - 107.0
+     - 111.8
+
+Of 38 skew cells (37 in round 2, one in round 3), 28 landed more than 15 um
+from their registers, 17 of them in lane 0 (an own odb script on the final database). Within 25 um of
+``product_is[10]`` lie 18 scan registers, a ``sg13g2_buf_16`` and an
+``sg13g2_buf_8`` of the tree, twelve logic cells and fillers of one and
+two sites. The delay cells' weak outputs cannot drive 90 um or more of wire
+within the clock limit; an ``sg13g2_buf_2`` can, but gives 0.12 ns where
+these registers took 0.24 to 0.65 ns.
+
+Project scripts: the floorplan check, scan report (948 to 949 flops a
+chain), shift run, clock report, four-state run (RTL and final netlist),
+loop cycles (6), the code hold check and the hand-off readback pass, and
+every fault target rejected its damaged input. Two fail:
+
+- Trunk report: 2,893.6 um off layer in 189 nets (1,470.8 um pin escapes,
+  533.6 um local connections, 889.1 um jogs), against 3,637.9 um in 232
+  nets in runs/016; no net is trunk here that the flow did not list, so
+  the 78 faults on chained skew nets are gone.
+- Transition report: clock 0.495 ns at the aged slow corner (limit 0.3 ns)
+  at the three ``product_is`` registers above; data 0.505 ns, within its
+  limit.
+
+Not checked here: any change to the placement density, and the trunk fixes
+listed in runs/016.
+
+Next
+----
+
+Setup and data slews close on the routed ECO now; what is left is room. The
+lane 0 rotator's rows are full of registers after the placement stage, so
+the ECO's cells land 90 to 112 um from the registers they serve. The next
+run has to leave room there in placement (runs/016, section Crowding in the
+lanes' logic), and the trunk wire has to stay on its layers through the ECO
+rounds.

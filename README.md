@@ -11,7 +11,7 @@ AEC-Q100 grade 2.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the final database of runs/016: two columns of four SRAMs with
+The picture shows the final database of runs/017: two columns of four SRAMs with
 the logic between and beside them. The lanes' logic is not held in the bands at
 their macros' pin edges (see Open). doc/images/placed.png shows the placement alone.
 
@@ -24,44 +24,45 @@ off**: the release run, a clean-checkout `make signoff` of that commit
 after three routed attempts (runs/005, runs/007 with runs/008, runs/010),
 with the best figure of that run and its cause in runs/010.
 
-The latest routed run is runs/016, in a fresh clone with an empty `build/`
-and HOME: `make route` of 537fab8 (`THREADS=8`), then `make signoff` of
-a3d658d in the same build (`THREADS=12`), which reran nothing before the
+The latest routed run is runs/017, in a fresh clone with an empty `build/`
+and HOME: `make route` of 5d6b8e1 (`THREADS=9`), then `make signoff` of
+4d9bf3c in the same build (`THREADS=11`), which reran nothing before the
 routed database's extraction. It is therefore not one clean run of one
-commit. a3d658d adds useful skew and a third round to the routed ECO.
-SIGNOFF FAIL: 26 passed; failed: record (runs/signoff.csv held runs/015's
-figures, and was rewritten from this build afterwards); open: slack (setup
--0.0085 ns on one endpoint, against -0.385 ns on 33 in runs/015) and
-electrical (one net at 0.868 ns of slew in lane 0's rotator, where the rows
-are 98 to 99 % used). Hold, the readout outputs, the crossings, DRC (0
+commit. 4d9bf3c gives each register one useful-skew cell from a delay
+ladder and takes far slew buffers back to their drivers as `sg13g2_buf_4`.
+SIGNOFF FAIL: 26 passed; failed: slack and electrical, each only because its
+pending row had nothing left under it (setup +0.0186 ns and every slew met;
+the rows were removed afterwards and runs/signoff.csv rewritten from this
+build), and clocks: clock slew 304.55 ps at typical against 150 ps at four
+lane 0 registers, whose skew delay cells landed 92.6 to 112.1 um away in
+rows full of registers. Hold, the readout outputs, the crossings, DRC (0
 violations), LVS, IR and power pass. Of the project scripts, the floorplan
 check, scan report, shift run, clock report, four-state run (RTL and final
-netlist), loop cycles and hand-off readback pass; the trunk report (3,637.9
-um off layer, and 78 faults on the ECO's skew nets) and the transition
-report (the same slow net, 0.795 ns) fail.
-The figures in the table are from runs/016 (commit a3d658d for the stages
-from the routed database on) where the run is named so, and from runs/015
-(commit 101ef88) otherwise.
+netlist), loop cycles, the code hold check and hand-off readback pass; the
+trunk report (2,893.6 um off layer) and the transition report (clock 0.495
+ns at the aged slow corner at three of those registers) fail.
+The figures in the table are from runs/017 (commit 4d9bf3c for the stages
+from the routed database on) where the run is named so.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| sustained sample rate, `bench_msps` >= 998.4 | 998.4 | signoff, runs/016, a3d658d |
-| 64-lag window while accumulating, `bench_window_cycles` <= 1500 | 712 | signoff, runs/016, a3d658d |
-| coverage, 90 % of lines and branches | passes | signoff, runs/016, a3d658d |
-| mutants | bars met; survivors: `s4_valid` and `s2_ref_load` reset removal (unobservable, see Open) | signoff, runs/016, a3d658d |
-| setup slack, aged slow corner | -0.0085 ns, 1 endpoint (lane 6 `rot_i[0]` to `write_i[11]`) (open) | signoff, runs/016, a3d658d |
-| readout outputs, no credit for clock latency | setup and hold met | signoff, runs/016, a3d658d |
-| hold, both modes, all corners | met (0.062 ns at the fast corner) | signoff, runs/016, a3d658d |
-| data slew, capacitance, fanout | one net at 0.868 ns of slew (open); capacitance and fanout met | signoff, runs/016, a3d658d |
-| clock slew and clock skew at port registers | pass: 132.5 ps at typical (limit 150 ps), port registers within 0.189 ns of the mean; core_clk skew 1.54 ns with the ECO's useful skew | signoff, runs/016, a3d658d |
-| clock domain crossings | pass | signoff, runs/016, a3d658d |
-| DRC, LVS, routing, parasitics, antenna, IR, power | pass: DRC (0 violations, 2,194 s), LVS, routing, parasitics, antenna, IR (0.18 %), power 131.4 mW on the workload | signoff, runs/016, a3d658d |
-| scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, shift run of every chain passes | scan report, runs/016 |
-| carrier loop within six cycles | 6 (`make loop-cycles`) | runs/016 |
-| trunk on Metal4 and Metal5 at double width | 3,637.9 um off layer in 232 nets, and 78 faults on 42 skew nets without the trunk rule (open) | trunk report, runs/016 |
-| transitions, data 0.6 ns and clock 0.3 ns | data 0.795 ns at one net (open); clock network at most 0.291 ns, at the aged slow corner on the flow's extraction | transition report, runs/016 |
-| four-state, final netlist | passes on RTL and final netlist, `scan_out` included | fourstate, runs/016 |
-| hand-off models against flat timing | every view reads back | handoff-check, runs/016 |
+| sustained sample rate, `bench_msps` >= 998.4 | 998.4 | signoff, runs/017, 4d9bf3c |
+| 64-lag window while accumulating, `bench_window_cycles` <= 1500 | 712 | signoff, runs/017, 4d9bf3c |
+| coverage, 90 % of lines and branches | passes | signoff, runs/017, 4d9bf3c |
+| mutants | bars met; survivors: `s4_valid` and `s2_ref_load` reset removal (unobservable, see Open) | signoff, runs/017, 4d9bf3c |
+| setup slack, aged slow corner | met: +0.0186 ns | signoff, runs/017, 4d9bf3c |
+| readout outputs, no credit for clock latency | setup and hold met | signoff, runs/017, 4d9bf3c |
+| hold, both modes, all corners | met (0.055 ns at the fast corner) | signoff, runs/017, 4d9bf3c |
+| data slew, capacitance, fanout | met | signoff, runs/017, 4d9bf3c |
+| clock slew and clock skew at port registers | clock slew 304.55 ps at typical at 4 lane 0 registers (limit 150 ps, open); port registers within 0.188 ns of the mean; core_clk skew 1.64 ns with the ECO's useful skew | signoff, runs/017, 4d9bf3c |
+| clock domain crossings | pass | signoff, runs/017, 4d9bf3c |
+| DRC, LVS, routing, parasitics, antenna, IR, power | pass: DRC (0 violations, 2,111 s), LVS, routing, parasitics, antenna, IR (0.18 %), power 131.2 mW on the workload | signoff, runs/017, 4d9bf3c |
+| scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, shift run of every chain passes | scan report, runs/017 |
+| carrier loop within six cycles | 6 (`make loop-cycles`) | runs/017 |
+| trunk on Metal4 and Metal5 at double width | 2,893.6 um off layer in 189 nets (open) | trunk report, runs/017 |
+| transitions, data 0.6 ns and clock 0.3 ns | clock 0.495 ns at three lane 0 registers (open); data 0.505 ns, at the aged slow corner on the flow's extraction | transition report, runs/017 |
+| four-state, final netlist | passes on RTL and final netlist, `scan_out` included | fourstate, runs/017 |
+| hand-off models against flat timing | every view reads back | handoff-check, runs/017 |
 
 ### RTL freeze
 
@@ -104,7 +105,7 @@ corrected planned size is 44,200 cells (doc/plan.rst, Size).
 - Hold, both modes, every corner: the routed ECO runs in rounds, the first
   with the placement estimate for the nets that it makes, the later ones on
   parasitics extracted after the round before (c6e2f4d, a3d658d); met in
-  runs/014, runs/015 and runs/016.
+  runs/014, runs/015, runs/016 and runs/017.
 - Readout outputs: the response clock gate takes the readout branch's root
   net, 0.115 ns earlier at the tree stage (c6e2f4d); output setup and hold are
   met in runs/014 and runs/015.
@@ -114,60 +115,62 @@ corrected planned size is 44,200 cells (doc/plan.rst, Size).
 - Routed ECO slews: delay cells and the two weakest buffers are barred from
   its slew repair, nets still over 90 % of the limit get an `sg13g2_buf_8`
   at their driver, and the later rounds judge the nets they changed on the
-  placement estimate (1297159, 101ef88, a3d658d). One net is left in
-  runs/016 (Open), against 20 pins up to 1.6 ns at runs/014's sign-off.
-- Routed ECO setup: the second and third rounds give a failing register a
-  later clock (useful skew, `sg13g2_buf_2` ahead of its clock pin while its
-  outputs keep 0.05 ns) before any other repair (a3d658d). In runs/016 it
-  put 80 buffers at 38 registers and took setup from -0.385 ns on 33
-  endpoints (runs/015) to -0.0085 ns on one.
+  placement estimate (1297159, 101ef88, a3d658d); a slew buffer that lands
+  more than 15 um from its driver goes back there as an `sg13g2_buf_4`
+  (4d9bf3c). No data slew is over the limit in runs/017, against 20 pins up
+  to 1.6 ns at runs/014's sign-off and one net at 0.868 ns in runs/016.
+- Routed ECO setup: the second and third rounds give each register within
+  0.05 ns of failing a later clock before any other repair (useful skew): one
+  cell ahead of its clock pin, taken up a ladder of `sg13g2_buf_2` and the
+  three delay cells while its outputs keep 0.05 ns (a3d658d, 4d9bf3c). In
+  runs/017 it put 38 cells at 38 registers and setup is met (+0.0186 ns),
+  against -0.385 ns on 33 endpoints in runs/015. Its cells' clock slew is
+  open (below).
 - Clock leaf buffers are `sg13g2_buf_8` (`CTS_SINK_BUFFER`): the worst clock
   buffer input on the tree stage's estimate fell from 0.598 to 0.449 ns
   (runs/015 V7).
 - CI: function checks beside the flow through global placement and stitching,
   floorplan and scan checks there, `signoff run --early`; a dry run of
-  `.ci/run` on a fresh clone of 788f70f with an empty HOME passed in 1,197 s
-  (`THREADS=4`). The later commits change docs and records only.
+  `.ci/run` on a fresh clone of 4d9bf3c with an empty HOME passed in 1,255 s
+  (`THREADS=4`). The later commits change docs, records and the layout
+  picture only.
 
 ### Open
-- Setup (-0.0085 ns, one endpoint, runs/016): lane 6's `rot_i[0]` to its
-  `write_i[11]`, at +0.01 ns before the ECO's third round. The lanes'
-  one-cycle paths are up to 20 cells, most of them minimum-size XOR and
-  AND-OR cells (the kit has no adder and no XOR larger than
-  `sg13g2_xor2_1`), and the routed ECO's useful skew carries them. The
-  attempts before it are listed in the setup row of signoff/pending.
-- Slew: one net at 0.868 ns at sign-off (runs/016), `sg13g2_a22oi_1`
-  `_35565_` in lane 0's rotator. The rows round it are 98 to 99 % used after
-  the tree and the repairs, so legalization put the ECO's buffer for it 95
-  um (second round) and 114 um (third round) from the driver. The same
-  crowding placed skew buffers up to 130 um from their registers; 67 tiles
-  of 40 by 40 um are over 90 % used. None is after global placement; 46 are
-  after the placement stage, whose first legalization moves cells 11.5 um on
-  average. A lower density (the placer keeps 0.60 with the cells' padding)
+- Clock slew (runs/017): 304.55 ps at typical against 150 ps at four lane 0
+  registers (`product_is[9]`, `[10]`, `[11]`, `write_q[13]`), and 0.495 ns
+  against the transition report's 0.3 ns at the aged slow corner at three of
+  them. Their useful-skew delay cells landed 92.6 to 112.1 um away: the rows
+  round them are full of registers, and a delay cell's weak output cannot
+  drive that much wire. An `sg13g2_buf_2` can (111.8 ps at 107 um) but gives
+  0.12 ns where these registers took 0.24 to 0.65 ns; runs/016's chains of
+  them kept clock slew at 132.5 ps but left setup at -0.0085 ns and 42 chain
+  nets that the trunk report counts as trunk. Moving old cells aside for the
+  new ones stopped the ECO's global route on GRT-0183 (runs/017 X1 to X4).
+  The room has to come from the placement stage: 46 tiles of 40 by 40 um are
+  over 90 % used after it, none after global placement, and a lower density
   and a tighter overflow did not help (runs/016 P1, P5).
-- Transition report: fails on the same net (0.795 ns on the flow's
-  extraction); the clock network is within 0.3 ns.
-- Trunk: 3,637.9 um off Metal4 and Metal5 in 232 nets (runs/016; runs/015:
-  3,032.5 um), and 78 faults on 42 nets between chained skew buffers, which
-  the report counts as trunk and which carry no trunk rule. Read on runs/015:
+- Trunk: 2,893.6 um off Metal4 and Metal5 in 189 nets (runs/017; runs/016:
+  3,637.9 um, and 78 faults on chained skew nets, now gone). Read on runs/015:
   every ECO round reroutes all trunk nets whole (2,027.9 um before the ECO),
   an incremental global route put one trunk net's guide on Metal3, trunks
   crowd the Metal4 columns at macro edges, and pin escapes step round the
   grid's via stacks. None of the proposed fixes has been run through sign-off
   (runs/016, section Trunk wire).
-- runs/016 is not one clean run: the stages to the routed database are of
-  537fab8, the rest of a3d658d in the same build.
+- runs/017 is not one clean run: the stages to the routed database are of
+  5d6b8e1, the rest of 4d9bf3c in the same build.
 - Rebuffer chains: setup repair no longer uses the rebuffer move after the
-  clock tree (`repair_setup`), and no chain formed in runs/015 or runs/016.
+  clock tree (`repair_setup`), and no chain of three formed in runs/015,
+  runs/016 or runs/017 (placement, tree and global route stages' counts).
   The placement stage keeps the stock moves, since with repair_setup's set it
   removed a buffer and the tree stage then stopped on a stale pin (ORD-2018);
   removing chains after the fact still breaks the next stage (runs/013).
 - The routed ECO's own setup figure is optimistic: its moves make nets that it
   reads without wire. It judges the nets it changed on the placement estimate
   for slew only.
-- Readout branch: the clock report of runs/016 (and of runs/015) gives the
-  branch's 50 registers a mean late arrival of 1.469 ns at the aged slow
-  corner, against the plan's 1.5 ns, but spread from 1.098 to 1.654 ns; the
+- Readout branch: the clock report of runs/017 gives the branch's 50
+  registers a mean late arrival of 1.468 ns at the aged slow corner (runs/015
+  and runs/016: 1.469 ns), against the plan's 1.5 ns, but spread from 1.098
+  to 1.654 ns; the
   tree stage of runs/015 read 1.816 ns on the placement estimate. The
   outputs meet their budget.
 - Mutants `s4_valid` and `s2_ref_load` reset removal survive: each register
