@@ -6,12 +6,12 @@ cir,core_area_um2,3.16747e+06
 cir,die_area_um2,3.32702e+06
 cir,excepted_endpoints,4382
 cir,exceptions,41
-cir,hold_slack_ns,0.062172
+cir,hold_slack_ns,0.055261
 cir,max_delays_ns,91.3403
 cir,multicycles,3
 cir,period_ns,7.2859
-cir,power_mw,131.352
-cir,setup_slack_ns,-0.008543
+cir,power_mw,131.179
+cir,setup_slack_ns,0.018573
 cir,synth_cells,44504
 cir,timed_endpoints,33591
-cir,wire_length_um,4.28806e+06
+cir,wire_length_um,4.2858e+06
