@@ -253,7 +253,30 @@ every fault target rejected its damaged input. Two fail:
   at the three ``product_is`` registers above; data 0.505 ns, within its
   limit.
 
-Not checked here: any change to the placement density, and the trunk fixes
+After the run, trial X7 took a far useful-skew cell back to its register and
+freed the cells beside it (its row and the rows beside it, 10 um either way),
+in an own harness on this run's ``6_1_eco.odb`` with one
+``sg13g2_dlygate4sd2_1`` at lane 0 ``product_is[9]`` and the flow's
+legalization code (1 to 2 threads, no routing). Logic cells alone: one cell
+freed; registers too: five freed. In both the delay cell landed 46.5 um from
+the register, as with nothing freed, so the legalizer does not move those
+cells aside for it. A flow change with this step for cells over 60 um
+was started through ``make signoff`` and stopped in its first ECO round
+after this result; it is not kept.
+
+Trial P8 then ran the placement stage from this run's ``3_2_stitch.odb``
+(8 threads, 265 s) with a second timing-driven global placement between
+``repair_design`` and the first legalization, so that the placer would spread
+the repair buffers. It ran 304 iterations to its overflow of 0.1; the
+legalization that followed moved cells 12.2 um on
+average and up to 236.3 um (runs/016: 11.5 and 269 um), 48 tiles of 40 by 40
+um were over 90 % used (this run's ``3_place``: 46, an own odb script), and
+setup at the stage's end read -0.24 ns on the placement estimate (this run:
++0.08 ns). Not kept: the crowding does not come from where the repair
+buffers sit.
+
+Not checked here: a placement density change that does hold (a lower target
+is raised back to 0.60 by the placer, runs/016 P1), and the trunk fixes
 listed in runs/016.
 
 Next

@@ -53,3 +53,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 017-X5,4d9bf3c draft: one-cell skew ladder only,ECO rounds 1 to 3 and finish (own STA on the flow extraction),0.02,0.00,0.05,,0 markers,,,slew 0.78 ns at _35565_ (its buffer 121.7 um away)
 017-X6,4d9bf3c draft: ladder and far slew buffers to buf_4 then buf_2,ECO round 1 (stopped),,,,,,,,13 buffers still over 15 um as buf_2; buf_2 step dropped
 017-routed (5d6b8e1 to the routed database; 4d9bf3c from its extraction),4d9bf3c,signoff (make route then make signoff in one fresh build),0.0186,0.0,0.055,0,DRC pass; LVS and routing pass,1088921,151087,SIGNOFF FAIL: clocks (304.55 ps at typical at 4 lane 0 registers whose skew delay cells landed 92.6 to 112.1 um away); setup and slews met; trunk report 2893.6 um; transition report clock 0.495 ns; power 131.18 mW
+017-X7,harness on 6_1_eco: far skew cell back to its register with neighbours freed,legalization only (own harness),,,,,not run,,,delay cell 46.5 um away with 0 1 or 5 cells freed; not kept
+017-P8,second global placement after the placement stage's repair_design,detailed placement (from 3_2_stitch),-0.24,-0.24,-0.49,,not run,,,48 tiles over 90 % (46 without); legalization 12.2 um average and 236.3 um at most; not kept
