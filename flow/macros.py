@@ -126,9 +126,10 @@ design.evalTclString(f"cut_rows -halo_width_x {halo_um} -halo_width_y {halo_um}"
 # Block the channels beside the macros
 # Metal1 to Metal4 are blocked over the macros, so every north-south net (code register to
 # the lanes, sample bus, readout data) passes through a channel beside them. The blockages
-# there are partial, but the global placer keeps them free of cells entirely, so those
-# channel segments carry wiring only. The channels at mid-height, between the inner bands,
-# stay open for the FIFO and readout.
+# there are partial: the global placer keeps the cells there under CHANNEL_MAX_DENSITY
+# (22 % of their area in runs/017), and the placement stage drops them before legalizing,
+# since the legalizer treats them as full blockages (flow/place.tcl). The channels at
+# mid-height, between the inner bands, stay open for the FIFO and readout.
 blockages = 0
 for lane in range(4):
     _, y = slots[lane]

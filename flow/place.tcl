@@ -27,6 +27,22 @@ puts "after repair_design"
 report_worst_slack -max
 report_tns -max
 
+# Drop the channels' partial blockages before legalizing
+# They cap the channel segments beside the macros at CHANNEL_MAX_DENSITY for the global
+# placer, which left 5,690 cells (22 % of the segments' area) there in runs/017. The
+# legalizer treats them as full blockages: it moved every one of those cells out, 78 um
+# at the median and 231 um at most, into the rows beside the segments, which then held up
+# to three times the cell area that global placement gave them (46 tiles of 40 by 40 um
+# over 90 % used, against 2 before), and the tree, repair and ECO cells found no room
+# there. Dropped here, the first legalization moved cells 2.4 um on average instead of
+# 11.5 um and left 3 tiles over 90 % (trial P9 of runs/017).
+set dropped 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+  incr dropped
+}
+puts "channel blockages dropped before legalization: $dropped"
+
 # Legalize, then repair setup on the aged slow views
 detailed_placement
 estimate_parasitics -placement

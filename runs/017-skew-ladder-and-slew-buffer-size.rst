@@ -275,16 +275,97 @@ setup at the stage's end read -0.24 ns on the placement estimate (this run:
 +0.08 ns). Not kept: the crowding does not come from where the repair
 buffers sit.
 
-Not checked here: a placement density change that does hold (a lower target
-is raised back to 0.60 by the placer, runs/016 P1), and the trunk fixes
-listed in runs/016.
+Cause of the crowding
+---------------------
+
+Cell positions of this run's ``3_2_stitch`` and ``3_place`` databases were
+compared (own odb scripts, one thread). After global placement 5,690 cells,
+100,618 um2, lay in the twelve 50 % partial blockages that the floorplan puts
+in the channel segments beside the macros (22 % of their area). After the
+placement stage none did: the legalizer treats a partial blockage as a full
+one and moved every one of those cells out, 78 um at the median and 231 um
+at most, against 1.9 um at the median for the other cells. They landed in
+the rows beside the segments: the eight tiles that grew most, all at the
+segments' edges in the centre channel (x 1000 to 1280 um, y 1120 and 1280
+um), went from 506 to 844 um2 of cells to 1,419 to 1,724 um2. Lane 0's
+rotator lies at y 1280 to 1320 um, just below such a segment. Number of
+40 by 40 um tiles whose rows the cells fill beyond each share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - over 60 %
+     - over 70 %
+     - over 80 %
+     - over 90 %
+   * - ``3_1_global``
+     - 88
+     - 2
+     - 0
+     - 0
+   * - ``3_2_stitch``
+     - 106
+     - 8
+     - 2
+     - 2
+   * - ``3_place``
+     - 293
+     - 142
+     - 90
+     - 46
+   * - ``4_cts``
+     - 382
+     - 184
+     - 111
+     - 60
+   * - ``5_1_grt``
+     - 409
+     - 201
+     - 120
+     - 65
+   * - ``final``
+     - 430
+     - 216
+     - 127
+     - 67
+
+Two trials followed, with the flow of the working tree outside the
+repository's build (7 threads each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - what it showed
+   * - P9: the placement stage drops the partial blockages before its first
+       legalization; placement, tree, shift hold and global route from this
+       run's ``3_2_stitch.odb`` (161, 461, 38, 442 s)
+     - first legalization 2.4 um on average (this run: 11.5 um), tiles over
+       70 % and 90 %: 19 and 3 (142 and 46); setup at the stage's end +0.08
+       ns (the same). After global route: no overflow, wire length 5.04 m
+       against 5.34 m, setup -0.791 ns (TNS -11.7 ns) against -0.753 ns
+       (TNS -4.6 ns) on the global-route estimate, hold 0.025 ns against
+       0.019 ns
+   * - P10: the blockages made full for global placement (from this run's
+       ``2_pdn.odb``); stopped after the placement stage
+     - the placer raised its density target (GPL-0302); first legalization
+       2.9 um on average, tiles over 70 % and 90 %: 83 and 3; setup -0.28 ns
+       at the stage's end
+
+P9 is taken into the flow (flow/place.tcl, after this run); it has not been
+run through the ECO and sign-off yet. Its lower TNS after global route is
+that stage's estimate before the ECO, which now has room to work.
+
+Not checked here: P9 through detailed routing, the ECO and sign-off, and
+the trunk fixes listed in runs/016.
 
 Next
 ----
 
 Setup and data slews close on the routed ECO now; what is left is room. The
-lane 0 rotator's rows are full of registers after the placement stage, so
-the ECO's cells land 90 to 112 um from the registers they serve. The next
-run has to leave room there in placement (runs/016, section Crowding in the
-lanes' logic), and the trunk wire has to stay on its layers through the ECO
-rounds.
+lane 0 rotator's rows were full after the placement stage, so the ECO's
+cells landed 90 to 112 um from the registers they serve. The cause is the
+legalizer's eviction of the channel blockages' cells (above); the next run
+is a clean ``make signoff`` with P9 in the flow. The trunk wire also has to
+stay on its layers through the ECO rounds.

@@ -55,3 +55,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 017-routed (5d6b8e1 to the routed database; 4d9bf3c from its extraction),4d9bf3c,signoff (make route then make signoff in one fresh build),0.0186,0.0,0.055,0,DRC pass; LVS and routing pass,1088921,151087,SIGNOFF FAIL: clocks (304.55 ps at typical at 4 lane 0 registers whose skew delay cells landed 92.6 to 112.1 um away); setup and slews met; trunk report 2893.6 um; transition report clock 0.495 ns; power 131.18 mW
 017-X7,harness on 6_1_eco: far skew cell back to its register with neighbours freed,legalization only (own harness),,,,,not run,,,delay cell 46.5 um away with 0 1 or 5 cells freed; not kept
 017-P8,second global placement after the placement stage's repair_design,detailed placement (from 3_2_stitch),-0.24,-0.24,-0.49,,not run,,,48 tiles over 90 % (46 without); legalization 12.2 um average and 236.3 um at most; not kept
+017-P9,partial channel blockages dropped before the placement stage's legalization,global route (from 3_2_stitch),-0.791,-11.67,0.025,0,not run,,,first legalization 2.4 um average (11.5 before); tiles over 90 %: 3 (46); wire length 5.04 m (5.34 m); taken into flow/place.tcl
+017-P10,partial channel blockages made full for global placement,detailed placement (from 2_pdn),-0.28,-0.66,,,not run,,,density target raised (GPL-0302); 83 tiles over 70 % (P9: 19); stopped; not kept

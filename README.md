@@ -42,7 +42,9 @@ netlist), loop cycles, the code hold check and hand-off readback pass; the
 trunk report (2,893.6 um off layer) and the transition report (clock 0.495
 ns at the aged slow corner at three of those registers) fail.
 The figures in the table are from runs/017 (commit 4d9bf3c for the stages
-from the routed database on) where the run is named so.
+from the routed database on) where the run is named so. The commits after it
+change the placement stage (the channel blockages are dropped before
+legalizing) and docs; no routed run has been made of them yet.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
@@ -146,9 +148,15 @@ corrected planned size is 44,200 cells (doc/plan.rst, Size).
   them kept clock slew at 132.5 ps but left setup at -0.0085 ns and 42 chain
   nets that the trunk report counts as trunk. Moving old cells aside for the
   new ones stopped the ECO's global route on GRT-0183 (runs/017 X1 to X4).
-  The room has to come from the placement stage: 46 tiles of 40 by 40 um are
-  over 90 % used after it, none after global placement, and a lower density
-  and a tighter overflow did not help (runs/016 P1, P5).
+  The room was lost in the placement stage: its legalizer treats the
+  channels' 50 % partial blockages as full ones and moved the 5,690 cells
+  that global placement had left in them (78 um at the median) into the
+  rows beside them, lane 0's rotator among them (runs/017, section Cause of
+  the crowding). The placement stage now drops those blockages before it
+  legalizes (flow/place.tcl, trial P9: 3 tiles of 40 by 40 um over 90 %
+  used against 46, legalization 2.4 um on average against 11.5 um, no
+  overflow at global route). This is committed after runs/017 and has not
+  been run through the ECO and sign-off yet.
 - Trunk: 2,893.6 um off Metal4 and Metal5 in 189 nets (runs/017; runs/016:
   3,637.9 um, and 78 faults on chained skew nets, now gone). Read on runs/015:
   every ECO round reroutes all trunk nets whole (2,027.9 um before the ECO),
