@@ -110,7 +110,10 @@ repository's build, at pinned thread counts:
 Freeing old cells makes room, but each moved cell's nets are rerouted, and
 in all four trials the incremental global route then met enough crowding in
 the lanes to drop the trunk rule of leaf clock nets and stop. The flow keeps
-every old cell held.
+every old cell held. The sign-off tool's closing notes (``signoff help
+closing``, read in this session at version 1.6d) report GRT-0183 on a clock
+net going away once the tree's non-default rules were taken off; the trunk
+rule is a requirement here, so that was not tried.
 
 Routed run
 ----------
