@@ -456,7 +456,13 @@ two middle bands of a column meet. From west to east the core holds a west
 channel of about 190 um, the west column, a centre channel of about 250 um,
 the east column and an east channel of about 150 um. All north-south wiring
 runs in these three channels, and east-west wiring runs along the bands and
-on Metal5 over the macros.
+on Metal5 over the macros. The channel segments beside the macros carry
+partial placement blockages (``CHANNEL_MAX_DENSITY``, 50 %) for global
+placement, which left them 22 % full in runs/017. The placement stage drops
+them before it legalizes: the legalizer treats a partial blockage as a full
+one, and in runs/017 it moved those 5,690 cells 78 um at the median into the
+rows beside the segments, where the tree, repair and ECO cells then found no
+room (runs/017, section Cause of the crowding).
 
 .. list-table::
    :header-rows: 1
