@@ -124,9 +124,11 @@ proc buffer_slow_nets {{scope all} {skip {}}} {
 # had room on the paths that it launches: in runs/015's final database the 33 failing
 # registers needed up to 0.385 ns and had 0.48 to 5.0 ns of setup slack at their
 # outputs and 0.27 to 0.79 ns of hold at their inputs. Each such register gets one cell
-# ahead of its clock pin, taken up a ladder of delays (about 0.11, 0.20, 0.28 and 0.58 ns
-# at the aged slow corner into one register) while its input still fails and its output
-# keeps the margin; a step that takes the output under the margin is undone. One cell per
+# ahead of its clock pin, taken up a ladder of delays (0.12, 0.24, 0.32 and 0.65 ns at
+# the aged slow corner, as the second round of runs/017 read them) while its input still
+# fails and its output keeps the margin; a step that takes the output under the margin is
+# undone. The delay cells' outputs are weak: in runs/017 the four that landed 92.6 to
+# 112.1 um from their registers broke the clock slew limit at typical (open). One cell per
 # register, not a chain: runs/016 chained up to four sg13g2_buf_2, and the trunk report
 # counted the 42 nets between them as trunk nets without the trunk rule. The ladder starts
 # at the delay cells when the register is its clock net's only load, since a buffer there
