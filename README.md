@@ -44,7 +44,7 @@ ns at the aged slow corner at three of those registers) fail.
 The figures in the table are from runs/017 (commit 4d9bf3c for the stages
 from the routed database on) where the run is named so. The commits after it
 change the placement stage (the channel blockages are dropped before
-legalizing) and docs; no routed run has been made of them yet.
+legalizing), comments and docs; no routed run has been made of them yet.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
