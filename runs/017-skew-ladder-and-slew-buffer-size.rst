@@ -360,6 +360,32 @@ P9 is taken into the flow (flow/place.tcl, after this run); it has not been
 run through the ECO and sign-off yet. Its lower TNS after global route is
 that stage's estimate before the ECO, which now has room to work.
 
+A clean ``make signoff`` of 27bd038 (fresh clone, empty ``build/`` and
+HOME, ``THREADS=14``) was then started. By the end of this session it had
+passed detailed routing and was in the first ECO round, where it was
+stopped with the session; so far it gives, against this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - runs/017
+     - 27bd038, partial
+   * - first legalization, average
+     - 11.5 um
+     - 2.4 um
+   * - setup at global route (estimate)
+     - -0.753 ns
+     - -0.791 ns
+   * - detailed routing
+     - 2,461 s, 0 markers
+     - 1,049 s, 0 markers
+   * - setup on the routed extraction, before the ECO
+     - -0.68 ns
+     - -0.33 ns
+
+The next run repeats it in full and is recorded as runs/018.
+
 Not checked here: P9 through detailed routing, the ECO and sign-off, and
 the trunk fixes listed in runs/016.
 
