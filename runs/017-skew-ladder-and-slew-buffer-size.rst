@@ -356,14 +356,16 @@ repository's build (7 threads each):
        2.9 um on average, tiles over 70 % and 90 %: 83 and 3; setup -0.28 ns
        at the stage's end
 
-P9 is taken into the flow (flow/place.tcl, after this run); it has not been
-run through the ECO and sign-off yet. Its lower TNS after global route is
+P9 is taken into the flow (flow/place.tcl, after this run). Its lower TNS after global route is
 that stage's estimate before the ECO, which now has room to work.
 
 A clean ``make signoff`` of 27bd038 (fresh clone, empty ``build/`` and
 HOME, ``THREADS=14``) was then started. By the end of this session it had
-passed detailed routing and was in the first ECO round, where it was
-stopped with the session; so far it gives, against this run:
+finished the three ECO rounds (557, 607 and 402 s), the finish and GDS, and
+sign-off had reported its first checks; DRC, LVS, power, IR, gate-level
+simulation, mutants and the project scripts had not reported when the
+session ended, and the run was stopped with it. So far it gives, against
+this run:
 
 .. list-table::
    :header-rows: 1
@@ -383,8 +385,24 @@ stopped with the session; so far it gives, against this run:
    * - setup on the routed extraction, before the ECO
      - -0.68 ns
      - -0.33 ns
+   * - sign-off: setup, aged slow
+     - +0.0186 ns
+     - -0.0945 ns on 2 endpoints (lane 4 ``rot_q[4]`` to
+       ``u_loop.error_value[12]``)
+   * - sign-off: readout output setup
+     - met
+     - -0.0384 ns on 3 of 77 (``rd_rsp_data[22]`` the worst)
+   * - sign-off: clock slew at typical
+     - 304.55 ps at 4 pins
+     - within 150 ps (the clocks check failed only on its pending row,
+       which had nothing left under it)
+   * - sign-off: slew, capacitance, fanout
+     - met
+     - met
 
-The next run repeats it in full and is recorded as runs/018.
+So room in the lanes took the clock slew miss away, and two setup paths into
+the carrier loop and three readout outputs now miss by up to 0.095 ns. The
+next run repeats it in full and is recorded as runs/018.
 
 Not checked here: P9 through detailed routing, the ECO and sign-off, and
 the trunk fixes listed in runs/016.

@@ -44,7 +44,8 @@ ns at the aged slow corner at three of those registers) fail.
 The figures in the table are from runs/017 (commit 4d9bf3c for the stages
 from the routed database on) where the run is named so. The commits after it
 change the placement stage (the channel blockages are dropped before
-legalizing), comments and docs; no routed run has been made of them yet.
+legalizing), comments and docs; their one clean run was stopped in sign-off
+(see Open).
 
 | target (specification) | measured | run, commit |
 |---|---|---|
@@ -155,12 +156,13 @@ corrected planned size is 44,200 cells (doc/plan.rst, Size).
   the crowding). The placement stage now drops those blockages before it
   legalizes (flow/place.tcl, trial P9: 3 tiles of 40 by 40 um over 90 %
   used against 46, legalization 2.4 um on average against 11.5 um, no
-  overflow at global route). This is committed after runs/017 and has not
-  been run through the ECO and sign-off yet. A clean run of 27bd038, stopped
-  in its first ECO round with the session, routed in 1,049 s against 2,461
+  overflow at global route). This is committed after runs/017; its first
+  clean run, of 27bd038, was stopped in its sign-off with the session. It routed in 1,049 s against 2,461
   s with no marker, and read setup at -0.33 ns on the routed extraction
-  before the ECO, against -0.68 ns in runs/017 (runs/017, end of section
-  Cause of the crowding).
+  before the ECO, against -0.68 ns in runs/017. Its sign-off, cut short,
+  reported clock slew and every data slew met, and setup missed at 2
+  endpoints into the carrier loop (-0.0945 ns) and 3 readout outputs
+  (-0.0384 ns) (runs/017, end of section Cause of the crowding).
 - Trunk: 2,893.6 um off Metal4 and Metal5 in 189 nets (runs/017; runs/016:
   3,637.9 um, and 78 faults on chained skew nets, now gone). Read on runs/015:
   every ECO round reroutes all trunk nets whole (2,027.9 um before the ECO),
