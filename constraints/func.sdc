@@ -47,21 +47,20 @@ set_load 0.020 $rd_outputs
 # in adc_clk and reg_clk, whose D it drives, count as constrained. The bound below governs.
 set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
 
-# Bound core_rst_n by the core period, the shortest of the domains it reaches. It clears
-# the core reset synchronizer and feeds the core-down synchronizers in adc_clk and reg_clk.
+# Bound core_rst_n by the core period, the shortest of the domains it reaches. It feeds
+# the core reset synchronizer and the core-down synchronizers in adc_clk and reg_clk.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 7.2859
-# Skip hold on core_rst_n, whose assertion is asynchronous and whose release is resynchronized.
+# Skip hold on core_rst_n, whose assertion and release are resynchronized.
 set_false_path -hold -from [get_ports core_rst_n]
 
-# Bound adc_rst_n by the adc_clk period. It clears only the adc_clk reset synchronizer.
+# Bound adc_rst_n by the adc_clk period. It feeds only the adc_clk reset synchronizer.
 set_max_delay -ignore_clock_latency -from [get_ports adc_rst_n] 8.0128
-# Skip hold on adc_rst_n, whose release is resynchronized.
+# Skip hold on adc_rst_n, whose assertion and release are resynchronized.
 set_false_path -hold -from [get_ports adc_rst_n]
 
-# Bound reg_rst_n by the reg_clk period. It clears the register port side and its
-# acknowledge synchronizer.
+# Bound reg_rst_n by the reg_clk period. It feeds only the reg_clk reset synchronizer.
 set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 26.0416
-# Skip hold on reg_rst_n, whose release is resynchronized.
+# Skip hold on reg_rst_n, whose assertion and release are resynchronized.
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # adc_clk to core_clk
@@ -155,10 +154,12 @@ if {[llength $lockups] > 0} {
 source /opt/signoff/sdc.tcl
 
 # Readout port on core_clk
+# An input's latest change counts from the mean clock arrival, its earliest from the clock
+# edge at the block's clock port, so that hold gets no credit for the block's insertion.
 set core_outside [at_mean_arrival core_clk]
 set rd_inputs [get_ports {rd_req_valid rd_req_addr* rd_rsp_ready rd_img_release}]
 set_input_delay {*}$core_outside -max 4.74 $rd_inputs
-set_input_delay {*}$core_outside -min 0.0 $rd_inputs
+set_input_delay -clock core_clk -min 0.0 -add_delay $rd_inputs
 
 # Add the mean core_clk insertion to the readout output budget, the largest over the loaded
 # corners, so that the outputs get no credit for it. The ranging engine's clock is not known
@@ -176,7 +177,7 @@ set_output_delay {*}$core_outside -min 0.0 $rd_outputs
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$core_outside -max 2.9144 $scan_inputs
-set_input_delay {*}$core_outside -min 0.0 $scan_inputs
+set_input_delay -clock core_clk -min 0.0 -add_delay $scan_inputs
 set_output_delay {*}$core_outside -max 2.9144 $scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 
@@ -184,13 +185,13 @@ set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 set adc_outside [at_mean_arrival adc_clk]
 set smp_inputs [get_ports {smp_data* smp_valid}]
 set_input_delay {*}$adc_outside -max 3.606 $smp_inputs
-set_input_delay {*}$adc_outside -min 0.0 $smp_inputs
+set_input_delay -clock adc_clk -min 0.0 -add_delay $smp_inputs
 
 # Register port on reg_clk
 set reg_outside [at_mean_arrival reg_clk]
 set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata*}]
 set_input_delay {*}$reg_outside -max 10.4167 $cfg_inputs
-set_input_delay {*}$reg_outside -min 0.0 $cfg_inputs
+set_input_delay -clock reg_clk -min 0.0 -add_delay $cfg_inputs
 set_output_delay {*}$reg_outside -max 10.4167 $cfg_outputs
 set_output_delay {*}$reg_outside -min 0.0 $cfg_outputs

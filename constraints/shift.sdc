@@ -44,6 +44,8 @@ set_load 0.020 [get_ports {rd_req_ready rd_rsp_valid rd_rsp_data* rd_img_done rd
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 
+# Count each input's earliest change from the clock edge at the block's clock port, and
+# every other delay from the mean clock arrival.
 # Give the tester 40% of the period each way at the scan ports. The chip's scan routing
 # and pads sit outside this block, and 30 ns inside is far more than the first and last
 # chain hops need.
@@ -51,7 +53,7 @@ set core_outside [at_mean_arrival core_clk]
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$core_outside -max 20.0 $scan_inputs
-set_input_delay {*}$core_outside -min 0.0 $scan_inputs
+set_input_delay -clock core_clk -min 0.0 -add_delay $scan_inputs
 set_output_delay {*}$core_outside -max 20.0 $scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 
@@ -59,20 +61,20 @@ set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 set rd_inputs [get_ports {rd_req_valid rd_req_addr* rd_rsp_ready rd_img_release}]
 set rd_outputs [get_ports {rd_req_ready rd_rsp_valid rd_rsp_data* rd_img_done rd_img_sel}]
 set_input_delay {*}$core_outside -max 20.0 $rd_inputs
-set_input_delay {*}$core_outside -min 0.0 $rd_inputs
+set_input_delay -clock core_clk -min 0.0 -add_delay $rd_inputs
 set_output_delay {*}$core_outside -max 20.0 $rd_outputs
 set_output_delay {*}$core_outside -min 0.0 $rd_outputs
 
 set adc_outside [at_mean_arrival adc_clk]
 set smp_inputs [get_ports {smp_data* smp_valid}]
 set_input_delay {*}$adc_outside -max 20.0 $smp_inputs
-set_input_delay {*}$adc_outside -min 0.0 $smp_inputs
+set_input_delay -clock adc_clk -min 0.0 -add_delay $smp_inputs
 
 set reg_outside [at_mean_arrival reg_clk]
 set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata*}]
 set_input_delay {*}$reg_outside -max 20.0 $cfg_inputs
-set_input_delay {*}$reg_outside -min 0.0 $cfg_inputs
+set_input_delay -clock reg_clk -min 0.0 -add_delay $cfg_inputs
 set_output_delay {*}$reg_outside -max 20.0 $cfg_outputs
 set_output_delay {*}$reg_outside -min 0.0 $cfg_outputs
 

@@ -90,6 +90,7 @@ module cir #(
   logic        rd_valid;
   logic [15:0] rd_word;
   logic        rd_gap;
+  logic        rd_head_gap;
   logic [7:0]  overflow_count;
   logic [7:0]  dropped_count;
 
@@ -106,6 +107,7 @@ module cir #(
     .rd_valid       (rd_valid),
     .rd_word        (rd_word),
     .rd_gap         (rd_gap),
+    .rd_head_gap    (rd_head_gap),
     .overflow_count (overflow_count),
     .dropped_count  (dropped_count)
   );
@@ -204,6 +206,7 @@ module cir #(
     .rd_valid         (rd_valid),
     .rd_word          (rd_word),
     .rd_gap           (rd_gap),
+    .rd_head_gap      (rd_head_gap),
     .start_pulse      (start_pulse),
     .stop_pulse       (stop_pulse),
     .symbols_m1       (symbols_m1),

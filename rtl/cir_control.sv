@@ -8,6 +8,7 @@ module cir_control (
   input  logic        rd_valid,
   input  logic [15:0] rd_word,
   input  logic        rd_gap,
+  input  logic        rd_head_gap,
 
   input  logic        start_pulse,
   input  logic        stop_pulse,
@@ -259,13 +260,21 @@ module cir_control (
   assign cross_after_next = position_next >= 7'd125;
   assign position_after_next = (position_next == 7'd125) ? 7'd0 : (position_next == 7'd126) ? 7'd1 : position_next + 7'd2;
   assign track_next_next = cross_next ? crossed_ok & (track_m_crossed == 7'd0) : same_ok & (track_m_word == position_next + 7'd1);
-  assign track_after_next_next = cross_after_next ? crossed_ok & (track_m_crossed == position_after_next) : same_ok & (track_m_word == position_after_next);
+  // The m = 0 word after an image's last word (m = 126) starts a new image or is skipped
+  logic last_word_next;
 
-  // Pause two cycles with a word visible before reading a tracked word
+  assign last_word_next = (position_next == 7'd125) & (symbol_index_next == symbols_m1);
+  assign track_after_next_next = cross_after_next ? crossed_ok & ~last_word_next & (track_m_crossed == position_after_next) : same_ok & (track_m_word == position_after_next);
+
+  // Pause two cycles with a word visible before reading a tracked word, but not before
+  // a word that carries a gap flag, not when STOP ends the image, and not during the four
+  // reads after a tracked word, which must stay back to back
   logic pause_request;
   logic pause_hold;
+  logic reads_after_track;
 
-  assign pause_request = rd_valid ? ~rd_gap & track_after_next : track_next;
+  assign reads_after_track = word_detect | (slip_left != 3'd0);
+  assign pause_request = (rd_valid ? ~rd_gap & track_after_next : track_next) & ~rd_head_gap & ~stop_pulse & ~reads_after_track;
   assign pause_hold = pause_request & (pause_count != 2'd2);
   assign rd_en = ~rd_empty & ~pause_hold;
 

@@ -13,6 +13,7 @@ module cir_fifo (
   output logic        rd_valid,
   output logic [15:0] rd_word,
   output logic        rd_gap,
+  output logic        rd_head_gap,
   output logic [7:0]  overflow_count,
   output logic [7:0]  dropped_count
 );
@@ -179,6 +180,9 @@ module cir_fifo (
 
   // Compare the pointers
   assign rd_empty = read_gray == write_gray_core;
+
+  // Gap flag of the word that the next read takes, 0 while the FIFO is empty
+  assign rd_head_gap = ~rd_empty & entry[read_binary[3:0]][16];
 
   // Advance the read pointer
   always_ff @(posedge core_clk or negedge core_rst_n) begin

@@ -9,15 +9,13 @@ module cir_reset_sync (
   logic stage;
   logic released;
 
-  // Assert at once, release after two edges
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage <= 1'b0;
-      released <= 1'b0;
-    end else begin
-      stage <= 1'b1;
-      released <= stage;
-    end
+  // Assert and release at the second rising edge after the reset port changes, so that
+  // the domain's reset acts only at clock edges: an assertion between edges could clear a
+  // register that steers registers without reset in the same cycle, and split them.
+  // Every clock runs while a reset is asserted.
+  always_ff @(posedge clk) begin
+    stage <= rst_in_n;
+    released <= stage;
   end
 
   // Let the tester drive the reset directly in scan mode

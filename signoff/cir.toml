@@ -123,19 +123,19 @@ reason = "core reset level, passed into adc_clk and reg_clk to block their side 
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously, released through the core_clk reset synchronizer"
+reason = "sampled by the core_clk reset synchronizer, whose two stages assert and release the core_clk reset at clock edges, so the port reaches only synchronizer first stages"
 
 [[crossing]]
 scheme = "reset"
 from = ["adc_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously, released through the adc_clk reset synchronizer"
+reason = "sampled by the adc_clk reset synchronizer, whose two stages assert and release the adc_clk reset at clock edges, so the port reaches only synchronizer first stages"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously, released through the reg_clk reset synchronizer"
+reason = "sampled by the reg_clk reset synchronizer, whose two stages assert and release the reg_clk reset at clock edges, so the port reaches only synchronizer first stages"
 
 [[crossing]]
 scheme = "other"
