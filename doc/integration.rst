@@ -4,19 +4,19 @@ Lakeside-CIR integration notes
 Lakeside-CIR is delivered as one flat hard block, ``cir``, in IHP SG13G2. It
 takes sign samples from the AFE deserializer on its west edge, serves the
 ranging engine on its east edge and is configured through the register port
-on its north edge. The outline is a 3:2 rectangle, first estimated at
-2,040 x 1,360 um and fixed at RTL freeze. The behaviour at the ports is
+on its north edge. The outline is a 3:2 rectangle of 2233.92 x 1489.32 um,
+fixed at RTL freeze. The behaviour at the ports is
 specified in *Lakeside-CIR interface*, and the floorplan and clocking in
 *Lakeside-CIR plan*.
 
 Status
 ------
 
-The block is not signed off yet, and no release has been tagged. ``make
-handoff`` builds every view listed under Hand-off views from the routed block,
-and the README gives the measured figures of the last full run and what is
-still open. The tables below give the targets and budgets that the block is
-built to.
+Release 1.0, built from commit 91dad9e, is delivered without sign-off.
+``make handoff`` builds every view listed under Hand-off views from the
+routed block, and the README gives the measured figures of the release run
+and of the later runs, and what is still open. The tables below give the
+targets and budgets that the block is built to.
 
 Pins and edges
 --------------
@@ -82,8 +82,27 @@ relate them to each other. Every crossing inside the block uses two-stage
 synchronizers. In mode ``shift`` you drive all three clock ports from one
 tester clock, in phase.
 
-The readout port is timed against ``core_clk`` at the block's ``core_clk``
-pin. The ranging engine's 4.74 ns counts from the same edge.
+Each port delay counts from one of two points, as the table below gives:
+the clock edge at the block's clock port, or the mean arrival of that clock
+at the registers of its domain. Every minimum delay is 0.0 ns. Hold at the
+inputs therefore takes no credit for the block's clock insertion, and the
+readout outputs take none against the ranging engine's 4.74 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port delay
+     - Counts from
+   * - Input, maximum
+     - Mean clock arrival at the registers
+   * - Input, minimum
+     - Clock edge at the block's clock port
+   * - Readout output, maximum
+     - Clock edge at the block's ``core_clk`` port
+   * - Other outputs, maximum
+     - Mean clock arrival at the registers
+   * - Output, minimum
+     - Mean clock arrival at the registers
 
 Clock insertion as built
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -124,15 +143,15 @@ The readout branch is planned at 1.5 ns at the aged slow corner
 (*Lakeside-CIR plan*, section Readout clock branch); as built its registers arrive
 0.32 ns before the core_clk register mean, and the registers behind the
 response clock gate arrive after the branch target, which is why the
-``rd_`` outputs still miss (runs/010). The port budgets count from the mean
-arrival, as stated under Constraints.
+``rd_`` outputs still miss (runs/010).
 
 Resets
 ------
 
-Each reset is active low and asserted asynchronously. The block synchronizes
-its release in its own domain. All clocks must run while a reset is asserted,
-and at power-up all three resets are asserted together.
+Each reset is active low. The block samples each reset port with a two-stage
+synchronizer on the clock of its own domain, so a reset is asserted and
+released at clock edges. All clocks must run while a reset is asserted, and
+at power-up all three resets are asserted together.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +164,7 @@ and at power-up all three resets are asserted together.
      - The core, including image state and the readout queues. The sample
        side drops and counts words during it, and ``cfg_ack`` stays low.
    * - ``adc_rst_n``
-     - 4 ``adc_clk`` cycles (32.1 ns)
+     - 4 ``adc_clk`` cycles (32.05 ns)
      - The sample side's control. An image in progress is abandoned.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles (104.2 ns)
@@ -159,9 +178,9 @@ reset ports act directly.
 Port budgets
 ------------
 
-The outside delay is your share of each period, from the clock edge to the
-block's pin. The inside budget is what the block uses after the setup
-uncertainty.
+The outside delay is your share of each period at the block's pin, counted
+as given under Clocks. The inside budget is what the block uses after the
+setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -183,18 +202,15 @@ uncertainty.
      - 10.417 ns (40 %) each way
      - 14.84 ns
 
-The readout outputs are valid at the pins within 2.327 ns of the ``core_clk``
-edge at the block's ``core_clk`` pin, with no credit taken for the block's
-clock insertion delay. Sign-off times the readout outputs with a 20 fF load
-and every other output with 10 fF, and every input driven by
-``sg13g2_buf_4``.
+Sign-off times the readout outputs with a 20 fF load and every other output
+with 10 fF, and every input driven by ``sg13g2_buf_4``.
 
 Every output is driven by a register with no logic between, and every input
 is captured by a register with no logic between, except ``rd_rsp_ready``. It
 reaches the enable of the clock gate ahead of the response registers and the
 skid buffer's flag through one gate, because a response register must load in
-the cycle in which you take a response. The asynchronous resets are bounded
-by a maximum delay in the SDC.
+the cycle in which you take a response. The reset ports are bounded by a
+maximum delay in the SDC.
 
 Supplies
 --------
@@ -380,12 +396,13 @@ Constraints
 ``cir_func.sdc`` and ``cir_shift.sdc`` are the block's constraints of each mode
 as read on the final layout with its parasitics at the aged slow corner, and
 written out by ``write_sdc``. Every value is a number, and no procedure is
-needed to read them. The port delays keep their reference pin, the register
-clock pin nearest the mean clock arrival, so they count from the mean arrival
-as at sign-off. The maximum delay of the readout outputs is 4.74 ns plus the
-mean ``core_clk`` insertion at the aged slow corner, so the outputs take no
-credit for the insertion at that corner. At another corner the insertion
-differs, and the block's own constraints compute it again.
+needed to read them. A delay that counts from the mean clock arrival (see
+Clocks) has a reference pin, the register clock pin nearest that arrival. A
+minimum input delay has none and counts from the clock port. The maximum
+delay of the readout outputs is 4.74 ns plus the largest mean ``core_clk``
+insertion over the corners, set against the mean arrival, so that it counts
+from the ``core_clk`` port. The plain constraints are read at the aged slow
+corner alone, so this figure holds that corner's insertion.
 
 Aged views
 ~~~~~~~~~~

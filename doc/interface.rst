@@ -187,7 +187,7 @@ j holds lag tau = 8m + j. Symbol s of the run covers k = 126 + 127s to
 Carrier rotation
 ----------------
 
-``PHASOR_BITS`` (PB, 4 to 7, built as 5) sets the phasor width. The phasor
+``PHASOR_BITS`` (PB, 4 to 7, built as 4) sets the phasor width. The phasor
 table has 64 entries. With A = 2^(PB-1) - 1, entry i holds
 C = round(A cos(2 pi i / 64)) and S = round(A sin(2 pi i / 64)), rounded to
 the nearest integer, halves away from zero. The table is indexed by the top
@@ -212,7 +212,8 @@ one step per word:
 
 F[n] is the loop frequency and D[n] the proportional correction seen by word
 n. A loop reset at word n sets phase[n], the frequency and the pending
-correction to 0, and the two following words rotate with table(0):
+correction to 0 and drops an update still on its way from an earlier tracked
+word. The two following words rotate with table(0), so
 P(n+1) = P(n+2) = table(0). The reset word itself keeps its own P(n). The
 loop is reset while the block is not running (see Control), at the symbol
 boundary at which a start takes effect, and at the first word after every
@@ -237,7 +238,8 @@ A later lag replaces it only when strictly larger. At the end of the symbol
 the lanes are compared: the largest magnitude wins, and among equals the
 lowest lag. With the tracked-lag override on, the winner is instead the value
 written at the override lag. The override lags 1016 to 1023 name no written
-word; lane ``lag mod 8`` then reports the value it wrote at m = 0.
+word. Lane ``lag mod 8`` then reports the value it wrote at m = 0, and the
+winner's lag is ``lag mod 8``.
 
 The winner of symbol s takes effect at the boundary of symbol s+2: its lag
 becomes the tracked lag and its I and Q become the reference, and the
@@ -265,12 +267,24 @@ lane, which is lane ``tracked lag mod 8``:
 
 The new F is first seen by word w+4 and the correction D = prop is added once,
 by word w+4, where w is the tracked word. So P(w+6) is the first phasor that
-carries the correction. This holds because the block pauses its input FIFO
-reads for two core cycles before it reads the tracked word, which keeps the
-tracked word and the six words after it in consecutive cycles at the full
-input rate. Status bit ``LOOP_SLIP`` is set if any of the four reads after
-such a tracked word did not follow in consecutive cycles. The correction may
-then reach an earlier word, and the images are outside this specification.
+carries the correction. This holds while the four reads after a tracked word
+that updates the loop follow in consecutive cycles. To keep them so, the
+block pauses its input FIFO reads for two core cycles before each such
+tracked word, except one within the four reads after another. No pause is
+taken during those four reads, so they stay back to back. At the full input
+rate with no gap, ``LOOP_SLIP`` stays clear.
+
+Two tracked words that update the loop can lie within four words of each
+other, for example when the tracked word moves from m = 126 to m = 0 at a
+symbol boundary. Each F and D then reaches its own w+4, and the filter takes
+both errors in order. With e1 and e2 the errors of the first and the second,
+the second gives F = sat16(F1 + (e2 >>> KI)), where F1 is the F that the first
+gave.
+
+Status bit ``LOOP_SLIP`` is set if any of the four reads after a tracked word
+that updates the loop did not follow in consecutive cycles. The correction
+may then reach an earlier word, and the images are outside this
+specification until the next loop reset.
 
 Image control
 -------------
@@ -281,15 +295,19 @@ held. If it is held, the symbol is skipped and ``OVERRUN`` is set, and the
 next image starts at the first boundary after the half is freed. An image
 completes after its N-th symbol has been written: ``rd_img_done`` pulses for
 one cycle, ``rd_img_sel`` shows its half, that half is held, and ``next``
-becomes the other half.
+becomes the other half. An image is in progress from its first word to its
+last, so the next image can start at the boundary that follows its last
+word.
 
 A gap while an image is in progress abandons it: no ``rd_img_done``, status
 ``STREAM_GAP`` is set, and the next image starts at the first boundary after
-127 fresh words (k = 126). The abandoned half is not held and is used next.
+127 fresh words (k = 126). ``STREAM_GAP`` is set only by a gap that abandons
+an image. The abandoned half is not held and is used next.
 An image whose last word the core has already read completes, even if a gap
 or a stop reaches the core before its ``rd_img_done``.
 
-Every pulse on ``rd_img_release`` frees the older held image. It has no
+Every pulse on ``rd_img_release`` frees the older held image, and each cycle
+in which ``rd_img_release`` is high counts as one pulse. A pulse has no
 effect when no image is held. An image counts as held from the cycle in
 which its ``rd_img_done`` pulse is high, so a release in that cycle can free
 it.
@@ -307,20 +325,27 @@ Readout
 
 A request names ``{image, lag}``. The response carries the word of bank
 ``lag mod 8`` at ``{image, lag div 8}``. Lags 1016 to 1023 return zero.
-Responses come in request order, one for each request. Bank reads use only
-the cycles in which accumulation leaves the read port idle. A read of the
-word that the write port writes in the same cycle waits for a later idle
-cycle, so it returns the written value. For the image under accumulation the
-order of a readout and the accumulation of the same word is otherwise free. A read of a word never written since power-up returns an undefined
-value. With ``rd_rsp_ready`` low, reads stop once every place between the
-banks and the port is taken, and ``rd_req_ready`` falls once the request
-queue is full. No response is lost.
+Responses come in request order, one for each request. ``rd_req_valid``
+may fall and ``rd_req_addr`` may change while a request is not taken.
+
+Bank reads use only the cycles in which accumulation leaves the read port
+idle. A read of the word that the write port writes in the same cycle waits
+for a later idle cycle, so it returns the written value. For the image under
+accumulation the order of a readout and the accumulation of the same word is
+otherwise free. A read of an image that is released before its response
+comes may return the word of the image written there next. A read of a word
+never written since power-up returns an undefined value.
+
+With ``rd_rsp_ready`` low, reads stop once every place between the banks and
+the port is taken, and ``rd_req_ready`` falls once the request queue is
+full. How many requests are taken while ``rd_rsp_ready`` is low is free. No
+response is lost.
 
 Registers
 ---------
 
 Addresses are word addresses on ``cfg_addr``. Unmapped addresses read as 0
-and ignore writes.
+and ignore writes. Bits outside the listed fields read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +386,8 @@ and ignore writes.
      - RO
      - bits 7:0 overflow count, bits 15:8 words offered during the last core
        reset; both saturate at 255. A core reset clears the overflow count
-       and restarts the dropped count at its start
+       and restarts the dropped count at its start. A sample-side reset
+       within a core reset restarts the dropped count.
    * - 0x07
      - ``PEAK_LAG``
      - RO
@@ -419,14 +445,17 @@ waits for the end of a core reset. The register written, ``cfg_rdata`` and
 ``cfg_ack`` then all belong to the access taken at the start of the transfer.
 A register port reset ends the transfer. If ``cfg_req`` is still high when
 that reset is released, the block starts a new transfer and performs the
-access present at its start as well.
+access present at its start as well. After ``reg_rst_n`` rises, ``cfg_req``
+is first sampled at the third rising edge of ``reg_clk``.
 
 Resets
 ------
 
-Each reset is asserted asynchronously in its own domain and released through
-a two-stage synchronizer. All clocks must run while a reset is asserted. At
-power-up all three resets are asserted together.
+Each reset port is sampled by a two-stage synchronizer on the clock of its
+own domain. The domain's reset is asserted and released at the second rising
+edge of that clock after the port changes, so a reset acts only at clock
+edges. All clocks must run while a reset is asserted. At power-up all three
+resets are asserted together.
 
 .. list-table::
    :header-rows: 1
@@ -438,30 +467,36 @@ power-up all three resets are asserted together.
      - 4 ``reg_clk`` cycles (104.2 ns)
      - Clears the core: registers, code, status, loop, image state (no image
        is held afterwards), readout queues and the FIFO read side.
-       ``rd_req_ready``, ``rd_rsp_valid`` and ``rd_img_done`` are low during
-       it. Within three ``adc_clk`` cycles the sample side stops writing and
-       counts the words it drops. The first word written afterwards carries
-       a gap flag. Within three ``reg_clk`` cycles ``cfg_ack`` is held low,
-       and a request still high at the end of the reset is performed then.
+       ``rd_req_ready``, ``rd_rsp_valid`` and ``rd_img_done`` go low at the
+       second rising edge of ``core_clk`` after ``core_rst_n`` falls and stay
+       low while the core is in reset. Within three ``adc_clk`` cycles of the
+       fall the sample side stops writing and counts the words it drops. The
+       first word written afterwards carries a gap flag. Within three
+       ``reg_clk`` cycles ``cfg_ack`` is held low, and a request still high
+       at the end of the reset is performed then.
    * - ``adc_rst_n``
      - 4 ``adc_clk`` cycles (32.05 ns)
-     - Clears the sample side's control. Words offered during it, and in the two
-       ``adc_clk`` cycles after it while its release passes the synchronizer,
-       are not accepted or counted. Words already in the FIFO are delivered, and the
-       first word after it carries a gap flag, which abandons an image in
-       progress. The FIFO pointers are not cleared.
+     - Clears the sample side's control. The words offered at rising edges of
+       ``adc_clk`` up to and including the first after ``adc_rst_n`` falls
+       are delivered. Words offered after that, during the reset, and in the
+       two ``adc_clk`` cycles after it while its release passes the
+       synchronizer, are not accepted or counted. The first word accepted
+       after it carries a gap flag, which abandons an image in progress. The
+       FIFO pointers and the overflow count are not cleared.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles (104.2 ns)
-     - Clears the register port's ``reg_clk`` side, and ``cfg_ack`` is low.
-       An access that the core already started completes. The core's
+     - Clears the register port's ``reg_clk`` side. ``cfg_ack`` goes low at
+       the second rising edge of ``reg_clk`` after ``reg_rst_n`` falls. An
+       access that the core already started completes. The core's
        registers keep their values.
 
 No reset of one domain clears a flip-flop of another domain asynchronously.
 A domain that keeps running learns of a foreign reset through a two-stage
 synchronizer and blocks its side of the crossing on its own clock.
 
-After a core reset every status field, the tracked lag and ``rd_img_sel``
-read 0.
+After a core reset ``STATUS``, ``PEAK_LAG``, ``PEAK_MAG``, ``LOOP_PHASE``,
+``LOOP_FREQ`` and ``FIFO`` bits 7:0 read 0, ``rd_img_sel`` is 0 and the
+tracked lag is 0.
 
 In ``scan_mode`` the reset synchronizers are bypassed, so the reset ports act
 directly.

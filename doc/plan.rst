@@ -117,8 +117,9 @@ unscaled check is needed because a new part is faster than the aged view and
 can miss hold where the aged view passes.
 
 Every domain has its own active-low reset port. Each port goes through
-``cir_reset_sync`` (asynchronous assertion, release through two stages,
-bypassed when ``scan_mode`` is 1) and clears only its own domain. No reset of
+``cir_reset_sync`` (two stages on the domain's clock, which assert and
+release the domain's reset at clock edges, bypassed when ``scan_mode`` is 1)
+and clears only its own domain. No reset of
 one domain clears a flip-flop of another domain asynchronously.
 
 .. list-table::
@@ -279,13 +280,16 @@ end of c+4, with the tracked word read in cycle c, the cycles are these.
      - Distribution register at each rotator
 
 The word read in cycle c+6 is in S4 during c+11 and is the first to rotate
-with the new phasor. This schedule holds only if the tracked word and the
-six words after it are read in consecutive cycles. To make sure of it, the
-control pauses FIFO reads for two core cycles before a tracked word that
-updates the loop. The FIFO then holds enough words to read seven in a row at
-the full input rate, and the correction always reaches word w+6. Status bit
-``LOOP_SLIP`` is set if it ever does not. The reference model applies the
-same rule.
+with the new phasor. This schedule holds only if the four words after the
+tracked word are read in consecutive cycles. To make sure of it, the control
+pauses FIFO reads for two core cycles before a tracked word that updates the
+loop, unless that word is among the four reads after another such word, and
+takes no pause during those four reads. The FIFO then holds enough words to
+keep them back to back at the full input rate, so the correction reaches word
+w+4 and its first phasor word w+6. Status bit ``LOOP_SLIP`` is set if one of
+the four reads is late. Two tracked words within four words of each other
+each reach their own w+4 (*Lakeside-CIR interface*, Phase detector and loop
+filter). The reference model applies the same rule.
 
 The NCO advances once per word by F plus any pending correction, so the
 phasor changes in every active cycle and the eight lanes of one word always
@@ -754,9 +758,10 @@ rejected (DR8).
 Readout clock branch
 ~~~~~~~~~~~~~~~~~~~~
 
-The readout outputs count the clock's insertion against their budget, and the
-inputs get the mean register arrival M as credit, because the ranging
-engine's clock is not known to arrive later than the ``core_clk`` port. The
+The readout outputs count the clock's insertion against their budget,
+because the ranging engine's clock is not known to arrive later than the
+``core_clk`` port. The inputs get the mean register arrival M as credit for
+setup but not for hold (*Lakeside-CIR integration notes*, section Clocks). The
 port registers stand beside their pins at the east edge, so each path inside
 the block is short, and the response registers both launch ``rd_rsp_data``
 and take ``rd_rsp_ready``. ``rd_rsp_ready`` cannot be registered first,
