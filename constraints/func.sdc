@@ -53,6 +53,11 @@ set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 7.2859
 # Skip hold on core_rst_n, whose assertion and release are resynchronized.
 set_false_path -hold -from [get_ports core_rst_n]
 
+# Launch adc_rst_n and reg_rst_n from their own clocks, as core_rst_n, so that the first
+# stages of their reset synchronizers, whose D each drives, count as constrained.
+set_input_delay 0.0 -clock adc_clk [get_ports adc_rst_n]
+set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
+
 # Bound adc_rst_n by the adc_clk period. It feeds only the adc_clk reset synchronizer.
 set_max_delay -ignore_clock_latency -from [get_ports adc_rst_n] 8.0128
 # Skip hold on adc_rst_n, whose assertion and release are resynchronized.
@@ -150,7 +155,7 @@ if {[llength $lockups] > 0} {
   set_false_path -hold -from $lockups -to [get_clocks core_clk]
 }
 
-# Port budgets from the mean clock arrival
+# Port budgets
 source /opt/signoff/sdc.tcl
 
 # Readout port on core_clk

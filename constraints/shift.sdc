@@ -41,7 +41,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {rd_req_ready rd_rsp_valid rd_rsp_data* rd_img_done rd_img_sel}]
 
-# Port budgets from the mean clock arrival
+# Port budgets
 source /opt/signoff/sdc.tcl
 
 # Count each input's earliest change from the clock edge at the block's clock port, and
@@ -103,6 +103,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_pins u_regs.u_ack_sync
 # Launch core_rst_n from core_clk so that the first stages of the core-down synchronizers,
 # whose D it drives, count as constrained. The bound below governs.
 set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+# Launch adc_rst_n and reg_rst_n from their own clocks for the same reason, at the first
+# stages of their reset synchronizers.
+set_input_delay 0.0 -clock adc_clk [get_ports adc_rst_n]
+set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
 
 # Bound each reset port by the tester period. With scan_mode high it reaches every flop
 # of its domain directly, and the tester holds it inactive while shifting.
