@@ -152,7 +152,7 @@ class Core:
         self.freq = 0
         self.phase_history = [0, 0]
         self.reset_history = [True, True]
-        self.pending = None
+        self.pending = []
         self.correction = 0
         self.tracked_lag = 0
         self.ref_valid = False
@@ -273,7 +273,7 @@ class Core:
     def _loop_reset_now(self):
         self.phase = 0
         self.freq = 0
-        self.pending = None
+        self.pending = []
 
     def _code_matrix(self):
         key = tuple(self.code_regs)
@@ -338,6 +338,7 @@ class Core:
                     else:
                         self.image = {"half": self.next_half, "symbol": 0,
                                       "length": self.symbols_reg + 1}
+            record["tracked_lag"] = self.tracked_lag if self.ref_valid else None
 
         # Step the loop registers
         loop_reset = gap or not self.running or start_effect
@@ -346,16 +347,16 @@ class Core:
         else:
             cos, sin = self.table[self.phase_history[0] >> 10]
         if loop_reset:
-            if self.pending is not None:
+            if self.pending:
                 self.loop_hazard = True
             self._loop_reset_now()
         else:
+            # Apply each detection at its own word w + 4
             correction = 0
-            if self.pending is not None and self.pending[0] == n:
-                error = self.pending[1]
+            if self.pending and self.pending[0][0] == n:
+                error = self.pending.pop(0)[1]
                 self.freq = sat16(self.freq + (error >> self.ki))
                 correction = error >> self.kp
-                self.pending = None
             self.phase = (self.phase + self.freq + correction) & 0xFFFF
         self.phase_history = [self.phase_history[1], self.phase]
         self.reset_history = [self.reset_history[1], loop_reset]
@@ -396,7 +397,7 @@ class Core:
                         n_i, n_q = self.ref_norm
                         error = int(r_q[lane]) * n_i - int(r_i[lane]) * n_q
                         assert -16384 <= error <= 16383
-                        self.pending = (n + 4, error)
+                        self.pending.append((n + 4, error))
                         self.detections.append({"n": n, "error": error, "lag": self.tracked_lag})
 
                 # Close the symbol
@@ -458,8 +459,9 @@ def simulate(lines, segments, disturbances=(), phasor_bits=5, scripted_release=F
              unmodelled=()):
     """Play stimulus lines through the core model.
 
-    lines: 20-bit stimulus values, one per adc_clk cycle. A line with the adc
-    reset flag and the two lines after it accept no word.
+    lines: 20-bit stimulus values, one per adc_clk cycle. The first line of an
+    adc reset still delivers its word, because the reset acts at the second
+    adc_clk edge. Its later lines and the two lines after it accept no word.
     segments: one list of (addr, data) writes per segment.
     disturbances: one name per segment mark, from DISTURBANCES.
     unmodelled: segments whose words are not played (the overflow segment),
@@ -471,19 +473,21 @@ def simulate(lines, segments, disturbances=(), phasor_bits=5, scripted_release=F
         core.write(addr, data)
     gap_pending = True
     release_left = 0
+    in_reset = False
     images_per_segment = [0] * len(segments)
     for index, line in enumerate(lines):
         valid = bool(line & STIM_VALID)
         adc_reset = bool(line & STIM_ADC_RESET)
         if segment in unmodelled:
             pass
-        elif adc_reset or not valid or release_left:
+        elif (adc_reset and in_reset) or not valid or release_left:
             gap_pending = True
         else:
             before = len(core.images)
             core.word(line & 0xFFFF, gap_pending, index)
-            gap_pending = False
+            gap_pending = adc_reset
             images_per_segment[segment] += len(core.images) - before
+        in_reset = adc_reset
 
         # Refuse the words of the two cycles in which the adc reset release passes its synchronizer
         release_left = 2 if adc_reset else max(0, release_left - 1)

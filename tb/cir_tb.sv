@@ -49,6 +49,7 @@ module cir_tb;
   localparam real START_CORE_NS     = 8.4;
   localparam real SLOW_CORE_NS      = 10.0;
   localparam real FAST_CORE_NS      = 6.0;
+  localparam real TIGHT_CORE_NS     = 7.9425;
   localparam real CORE_RESET_MIN_NS = 104.2;
   localparam real ADC_RESET_MIN_NS  = 32.1;
   localparam real REG_RESET_MIN_NS  = 104.2;
@@ -131,6 +132,7 @@ module cir_tb;
   int  word_run = 0;
   int  inject_left = 0;
   int  adc_release_left = 0;
+  bit  stim_in_reset = 0;
 
   string test_name;
   string case_dir;
@@ -338,6 +340,24 @@ module cir_tb;
     return word[image % 32];
   endfunction
 
+  function automatic bit wrap_segment(int segment);
+    logic [31:0] word;
+    word = meta_mem[14];
+    return segment < 32 && word[segment];
+  endfunction
+
+  function automatic bit tight_segment(int segment);
+    logic [31:0] word;
+    word = meta_mem[15];
+    return segment < 32 && word[segment];
+  endfunction
+
+  function automatic int meta_segment_images(int segment);
+    logic [31:0] word;
+    word = (segment < 4) ? meta_mem[9] : meta_mem[13];
+    return int'((word >> (8 * (segment % 4))) & 32'hFF);
+  endfunction
+
   function automatic logic [31:0] expected_word(int image, int lag);
     if (lag >= LAGS) return 32'h0;
     return expect_mem[image * LAGS + lag];
@@ -383,13 +403,15 @@ module cir_tb;
         if (regs_mem[i][39:32] == ADDR_TRACK && regs_mem[i][16] && regs_mem[i][9:0] < 10'd8) found = 1'b1;
       end
       if (!found) fail("case tracks no lag of the first row");
+      if (meta_mem[14] == 0) fail("case has no segment with the path at the wrap from lag 1015 to lag 0");
+      if (meta_mem[15] == 0) fail("case has no segment at the tight clock ratio");
+      if (meta_mem[8][ST_LOOP_SLIP]) fail("case expects LOOP_SLIP, so it cannot show that the wrap leaves it clear");
     end
     if (meta_images == 0 && !is_test("regs")) fail("case expects no image");
   endtask
 
   // Register port master
   bit  reg_busy = 0;
-  real reg_rst_fall = 0.0;
   real core_rst_fall = 0.0;
   int  reg_access_count = 0;
 
@@ -659,12 +681,24 @@ module cir_tb;
   bit          prev_done = 0;
   bit          prev_release = 0;
 
+  // Count the clock edges since each reset port fell, since a reset acts at the second rising edge
+  int core_rst_edges = 0;
+  int reg_rst_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n && core_rst_edges < 1000) core_rst_edges++;
+  end
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n && reg_rst_edges < 1000) reg_rst_edges++;
+  end
+
   always @(negedge core_clk) begin : core_side
     if (!core_rst_n) begin
-      if ($realtime - core_rst_fall > 0.5) begin
-        if (rd_req_ready) fail("rd_req_ready high during a core reset");
-        if (rd_rsp_valid) fail("rd_rsp_valid high during a core reset");
-        if (rd_img_done) fail("rd_img_done high during a core reset");
+      if (core_rst_edges >= 2) begin
+        if (rd_req_ready) fail("rd_req_ready high two core_clk edges into a core reset");
+        if (rd_rsp_valid) fail("rd_rsp_valid high two core_clk edges into a core reset");
+        if (rd_img_done) fail("rd_img_done high two core_clk edges into a core reset");
       end
       prev_rsp_valid = 1'b0;
       prev_done = 1'b0;
@@ -731,7 +765,7 @@ module cir_tb;
   always @(negedge reg_clk) begin : reg_side
     if (!core_rst_n) core_low_reg_cycles++;
     else core_low_reg_cycles = 0;
-    if (!reg_rst_n && $realtime - reg_rst_fall > 0.5 && cfg_ack) fail("cfg_ack high during a register port reset");
+    if (!reg_rst_n && reg_rst_edges >= 2 && cfg_ack) fail("cfg_ack high two reg_clk edges into a register port reset");
     if (core_low_reg_cycles > 3 && cfg_ack) fail("cfg_ack high three reg_clk cycles into a core reset");
     if (!setup_done && reg_rst_n && cfg_ack) fail("cfg_ack high after the power-up reset, with no request made");
     if (setup_done && reg_rst_n) begin
@@ -831,11 +865,13 @@ module cir_tb;
         smp_data = r[15:0];
         smp_valid = 1'b1;
         adc_rst_stim_n = 1'b1;
+        stim_in_reset = 1'b0;
         inject_left--;
         word_run = 0;
       end else if (stim_line >= stim_lines) begin
         smp_valid = 1'b0;
         adc_rst_stim_n = 1'b1;
+        stim_in_reset = 1'b0;
         word_run = 0;
         stim_done = 1'b1;
       end else begin
@@ -845,6 +881,7 @@ module cir_tb;
         if ((line[16] || line[17] || line[18]) && !config_ready) begin
           smp_valid = 1'b0;
           adc_rst_stim_n = 1'b1;
+          stim_in_reset = 1'b0;
           word_run = 0;
         end else begin
           smp_data = line[15:0];
@@ -852,8 +889,10 @@ module cir_tb;
           adc_rst_stim_n = !line[18];
           if (line[17]) release_requests++;
 
-          // Count no word in an adc reset and in the two cycles of its release
-          track_word(line[16] && !line[18] && adc_release_left == 0);
+          // Count the word at the first edge of an adc reset, which the reset has not reached yet,
+          // but no later word of the reset and none in the two cycles of its release
+          track_word(line[16] && !(line[18] && stim_in_reset) && adc_release_left == 0);
+          stim_in_reset = line[18];
           if (line[18]) adc_release_left = 2;
           else if (adc_release_left > 0) adc_release_left--;
           if (line[19]) begin
@@ -876,6 +915,7 @@ module cir_tb;
   task automatic assert_core_reset();
     core_rst_n = 1'b0;
     core_rst_fall = $realtime;
+    core_rst_edges = 0;
     flush_readout();
     held_q.delete();
     core_resets++;
@@ -883,7 +923,7 @@ module cir_tb;
 
   task automatic assert_reg_reset();
     reg_rst_n = 1'b0;
-    reg_rst_fall = $realtime;
+    reg_rst_edges = 0;
     reg_resets++;
   endtask
 
@@ -949,7 +989,6 @@ module cir_tb;
     int  first;
     length = CORE_RESET_MIN_NS + rand_real(50.0, 150.0);
     core_rst_fall = 0.0;
-    reg_rst_fall = 0.0;
     #(length);
 
     // Release the three resets in the order of their random delays
@@ -1016,13 +1055,17 @@ module cir_tb;
       symbols = seg_symbols[done_segment[i]];
       stall_end_cycle = core_cycle + longint'(symbols * 140 * 45 / 100);
       if (is_test("backpressure")) window_lags = 16;
+      else if (tight_segment(done_segment[i])) window_lags = 0;
       else if (symbols >= 8) window_lags = 64;
       else window_lags = 7 * symbols;
       if (window_lags > 0) begin
         start = rand_range(0, LAGS - window_lags);
         if (is_test("saturation")) start = saturated_window(i, window_lags);
+
+        // Read across the wrap from lag 1015 to lag 0 where the case puts the path there
+        if (wrap_segment(done_segment[i])) start = LAGS - window_lags / 2 - 1;
         w = new_window();
-        for (int lag = start; lag < start + window_lags; lag++) queue_read(i, half, lag, 1'b1, w);
+        for (int lag = start; lag < start + window_lags; lag++) queue_read(i, half, lag % LAGS, 1'b1, w);
         if (is_test("backpressure")) begin
           for (int n = 0; n < window_lags; n++) queue_read(-1, 1 - half, rand_range(0, LAGS - 1), 1'b0, w);
         end
@@ -1033,7 +1076,7 @@ module cir_tb;
           if (cycles > worst_window) worst_window = cycles;
         end
         note($sformatf("image %0d done in half %0d (segment %0d, %0d symbols): lags %0d to %0d checked in %0d cycles",
-                       i, half, done_segment[i], symbols, start, start + window_lags - 1, cycles));
+                       i, half, done_segment[i], symbols, start, (start + window_lags - 1) % LAGS, cycles));
       end else begin
         note($sformatf("image %0d done in half %0d (segment %0d, %0d symbols)", i, half, done_segment[i], symbols));
       end
@@ -1091,6 +1134,23 @@ module cir_tb;
     end
   endtask
 
+  // LOOP_SLIP while the path lies at the wrap
+  int slip_polls = 0;
+
+  task automatic poll_loop_slip();
+    logic [31:0] status;
+    while (!stim_done) begin
+      #(rand_real(2000.0, 6000.0));
+      if (config_ready && !stim_done && wrap_segment(player_segment)) begin
+        reg_read(ADDR_STATUS, status);
+        if (status[ST_LOOP_SLIP]) fail($sformatf("LOOP_SLIP set in segment %0d, at the full input rate with the path at the wrap (STATUS 0x%08x)",
+                                                 player_segment, status));
+        slip_polls++;
+      end
+    end
+    note($sformatf("loop: %0d STATUS reads in the segments at the wrap found LOOP_SLIP clear", slip_polls));
+  endtask
+
   // Overflow count during the slowed segment
   int last_overflow = 0;
   int overflow_polls = 0;
@@ -1137,10 +1197,40 @@ module cir_tb;
     check_fifo($sformatf("FIFO after %0d words over the depth offered with core_clk stopped", drops));
   endtask
 
+  // Reset the sample side with words in the FIFO and core_clk stopped. The pointers and the
+  // overflow count must survive it, so that the burst after it drops exactly the words beyond the depth.
+  task automatic adc_reset_in_fifo(int kept, int drops);
+    int previous;
+    previous = expected_overflow;
+    reg_lock();
+    repeat (40) @(negedge core_clk);
+    core_hold = 1'b1;
+    wait (core_stopped);
+    inject_left = kept;
+    wait (inject_left == 0);
+    repeat (2) @(negedge adc_clk);
+    adc_rst_task_n = 1'b0;
+    #(ADC_RESET_MIN_NS);
+    adc_rst_task_n = 1'b1;
+    repeat (4) @(negedge adc_clk);
+    inject_left = FIFO_DEPTH - kept + drops;
+    wait (inject_left == 0);
+    repeat (4) @(negedge adc_clk);
+    core_hold = 1'b0;
+    repeat (40) @(negedge core_clk);
+    reg_unlock();
+    expected_overflow = (previous + drops > 255) ? 255 : previous + drops;
+    check_fifo($sformatf("FIFO after an adc reset with %0d words in it and %0d words over the depth offered after it", kept, drops));
+    note($sformatf("overflow: an adc reset with %0d words in the FIFO keeps them and the overflow count %0d", kept, previous));
+  endtask
+
   task automatic overflow_bursts();
     int drops [0:9];
     drops = '{1, 2, 3, 7, 13, 27, 53, 107, 100, 5};
-    for (int i = 0; i < 10; i++) overflow_burst(drops[i]);
+    for (int i = 0; i < 10; i++) begin
+      overflow_burst(drops[i]);
+      if (i == 2) adc_reset_in_fifo(9, 4);
+    end
     note($sformatf("overflow: %0d bursts into a stopped core leave exact overflow counts up to %0d", 10, expected_overflow));
   endtask
 
@@ -1865,6 +1955,7 @@ module cir_tb;
     end
     if (is_test("overflow") && mark == 0) return "core_reset";
     if ((is_test("code_write") || is_test("first_image") || is_test("loop") || is_test("backpressure")) && mark == 0) return "stop";
+    if (is_test("loop") && mark <= 3) return "stop";
     if (is_test("code_write") && mark == 1) return "stop";
     return "none";
   endfunction
@@ -1923,6 +2014,22 @@ module cir_tb;
           core_period_ns = FAST_CORE_NS;
           note($sformatf("loop: core_clk at %0.1f ns from here, so that the reads after a tracked word depend on both pause cycles", FAST_CORE_NS));
         end
+
+        // Run the segments at the wrap at the nominal clock ratio, where the full input rate leaves
+        // an idle read cycle only about every tenth word
+        if (is_test("loop") && wrap_segment(s) && core_period_ns != normal_core_ns) begin
+          core_period_ns = normal_core_ns;
+          note($sformatf("loop: core_clk back at %0.4f ns for the path at the wrap", normal_core_ns));
+        end
+
+        // Give the core 256.25 cycles for the 254 words of an image of two symbols, a quarter cycle more
+        // than the words and the pause before the one tracked word that updates the loop. A pause
+        // before any other word then piles up words in the FIFO until it drops one. The readout gets
+        // almost no idle cycle, so the images of this segment are released unread.
+        if (tight_segment(s)) begin
+          core_period_ns = TIGHT_CORE_NS;
+          note($sformatf("core_clk at %0.4f ns, 256.25 cycles for 254 words", TIGHT_CORE_NS));
+        end
       end
       apply_segment_regs(s);
       if (is_test("code_write")) check_segment_readback(s);
@@ -1969,9 +2076,9 @@ module cir_tb;
     int matched;
 
     if (images_done != meta_images) fail($sformatf("%0d images complete, the case expects %0d", images_done, meta_images));
-    for (int s = 0; s < meta_segments && s < 4; s++) begin
-      if (seg_images[s] != int'((meta_mem[9] >> (8 * s)) & 32'hFF)) begin
-        fail($sformatf("segment %0d completes %0d images, the case expects %0d", s, seg_images[s], (meta_mem[9] >> (8 * s)) & 32'hFF));
+    for (int s = 0; s < meta_segments && s < 8; s++) begin
+      if (seg_images[s] != meta_segment_images(s)) begin
+        fail($sformatf("segment %0d completes %0d images, the case expects %0d", s, seg_images[s], meta_segment_images(s)));
       end
     end
 
@@ -2005,6 +2112,11 @@ module cir_tb;
     note($sformatf("%0d FIFO reads matched the words dropped at full and offered during core resets", fifo_checks));
     if (requests_accepted - requests_flushed != responses_taken) fail("requests and responses differ in number");
     if (is_test("backpressure") && request_stalls == 0) fail("backpressure never filled the request queue");
+    if (is_test("loop") && slip_polls == 0) fail("no STATUS read checked LOOP_SLIP with the path at the wrap");
+`ifdef CIR_TB_WHITE_BOX
+    note($sformatf("white box: %0d pauses, %0d tracked words that update the loop, %0d of them in the four reads after another",
+                   pauses_seen, detects_seen, detects_in_window));
+`endif
     if (is_test("hold_overrun")) begin
       if (held_checks == 0) fail("no STATUS read checked the held images");
       note($sformatf("hold_overrun: %0d STATUS reads matched the held images and the last half", held_checks));
@@ -2038,6 +2150,62 @@ module cir_tb;
     #(limit);
     fail($sformatf("watchdog after %0.0f us at stimulus line %0d, %0d images", limit / 1000.0, stim_line, images_done));
   endtask
+
+  // White-box check of the read pause
+  // This is the bench's only look inside the block. The sign-off bench must not reach inside the
+  // design, so the check is compiled only with CIR_TB_WHITE_BOX defined. With a word in the FIFO,
+  // a cycle without a read is a pause. A pause lasts at most two cycles, the word read after it
+  // must be a tracked word that updates the loop, and no pause falls in the four reads after
+  // such a word. A tracked word outside those four reads must follow a full pause.
+`ifdef CIR_TB_WHITE_BOX
+  int     pause_cycles = 0;
+  bit     paused_read = 0;
+  bit     read_in_window = 0;
+  bit     read_after_full_pause = 0;
+  longint pauses_seen = 0;
+  longint detects_seen = 0;
+  longint detects_in_window = 0;
+
+  always @(negedge core_clk) begin : pause_rule
+    if (!dut.u_control.rst_n || !setup_done) begin
+      pause_cycles = 0;
+      paused_read = 1'b0;
+      read_in_window = 1'b0;
+      read_after_full_pause = 1'b0;
+    end else begin
+      // Judge the word read in the last cycle, now in S0
+      if (dut.u_control.rd_valid) begin
+        if (paused_read) begin
+          assert (dut.u_control.word_detect)
+            else fail("white box: a pause precedes a word that does not update the loop");
+        end
+        if (dut.u_control.word_detect) begin
+          detects_seen++;
+          if (read_in_window) detects_in_window++;
+          else begin
+            assert (read_after_full_pause)
+              else fail("white box: a tracked word that updates the loop is read without a two-cycle pause before it");
+          end
+        end
+        paused_read = 1'b0;
+      end
+
+      // Follow the read enable in this cycle
+      if (!dut.u_control.rd_empty && !dut.u_control.rd_en) begin
+        assert (!dut.u_control.word_detect && dut.u_control.slip_left == 3'd0)
+          else fail("white box: a pause falls in the four reads after a tracked word that updates the loop");
+        pause_cycles++;
+        assert (pause_cycles <= 2) else fail($sformatf("white box: a pause of %0d cycles", pause_cycles));
+      end else if (dut.u_control.rd_en) begin
+        paused_read = pause_cycles > 0;
+        read_after_full_pause = pause_cycles == 2;
+        read_in_window = dut.u_control.word_detect || dut.u_control.slip_left != 3'd0;
+        if (pause_cycles > 0) pauses_seen++;
+        pause_cycles = 0;
+      end
+    end
+  end
+`endif
 
   // Main sequence
   initial begin : main
@@ -2101,6 +2269,7 @@ module cir_tb;
     join_none
     if (is_test("overflow")) fork poll_overflow(); slow_core_clock(); join_none
     if (is_test("hold_overrun")) fork poll_held_status(); join_none
+    if (is_test("loop")) fork poll_loop_slip(); join_none
     reg_tests_busy = is_test("code_write") || is_test("regs");
     if (is_test("code_write")) begin
       wait (images_done >= 1 || marks_seen > 0 || stim_done);

@@ -42,6 +42,8 @@ class Run:
         self.k = None
         self.origin = 0
         self.expected_images = []
+        self.wrap_segments = set()
+        self.tight_segments = set()
 
     # Configure a segment
     def configure(self, code, symbols, loop=0, track=0, stop_first=False, start=True):
@@ -186,6 +188,29 @@ def check_run(run, core):
     return len(slips)
 
 
+# Count image ends at m = 126 before a tracked m = 0, and tracked words within four words
+def wrap_updates(run, core):
+    marks = [index for index, line in enumerate(run.lines) if line & model.STIM_SEGMENT]
+    bounds = [0] + [index + 1 for index in marks] + [len(run.lines)]
+    by_line = {record["line"]: record for record in core.words}
+    image_ends = 0
+    close_pairs = 0
+    for segment in sorted(run.wrap_segments):
+        records = [by_line[line] for line in range(bounds[segment], bounds[segment + 1]) if line in by_line]
+        for record, following in zip(records, records[1:]):
+            if (record["tracked"] and record["m"] == SYMBOL - 1 and following["first"]
+                    and following["m"] == 0 and following["tracked_lag"] is not None
+                    and following["tracked_lag"] // model.LANES == 0):
+                image_ends += 1
+        detections = [d["n"] for d in core.detections if bounds[segment] <= core.words[d["n"]]["line"] < bounds[segment + 1]]
+        close_pairs += sum(1 for one, two in zip(detections, detections[1:]) if two - one <= 4)
+    return image_ends, close_pairs
+
+
+def segment_mask(segments):
+    return sum(1 << segment for segment in segments)
+
+
 def write_hex(path, width, values):
     digits = (width + 3) // 4
     with open(path, "w") as handle:
@@ -200,6 +225,11 @@ def emit(run, out_dir):
     slips = check_run(run, core)
     if run.expected_images:
         assert core.images_per_segment == run.expected_images, (run.name, core.images_per_segment)
+    if run.wrap_segments:
+        image_ends, close_pairs = wrap_updates(run, core)
+        print(f"{run.name}: at the wrap, {image_ends} image ends track m = 126 before m = 0, "
+              f"{close_pairs} pairs of tracked words within four words", flush=True)
+        assert image_ends >= 3 and close_pairs >= 3, run.name
     folder = os.path.join(out_dir, run.name)
     os.makedirs(folder, exist_ok=True)
 
@@ -222,21 +252,22 @@ def emit(run, out_dir):
 
     # Write run summary
     final = core.final()
-    assert len(run.segments) <= 4 and len(core.images) <= 32
-    per_segment = 0
+    assert len(run.segments) <= 8 and len(core.images) <= 64
+    per_segment = [0, 0]
     for index, count in enumerate(core.images_per_segment):
         assert count < 256
-        per_segment |= count << (8 * index)
-    halves = 0
+        per_segment[index // 4] |= count << (8 * (index % 4))
+    halves = [0, 0]
     for index, image in enumerate(core.images):
-        halves |= image.half << index
+        halves[index // 32] |= image.half << (index % 32)
     status = final["status"] & (model.STATUS_OVERRUN | model.STATUS_STREAM_GAP | model.STATUS_REF_VALID)
     if slips:
         status |= model.STATUS_LOOP_SLIP
     last_symbols = core.symbols_reg
     meta = [len(run.lines), len(regs), len(core.images), len(run.segments),
             final["peak_lag"], final["peak_mag"], final["loop_phase"], final["loop_freq"],
-            status, per_segment, last_symbols, halves, 0, 0, 0, 0]
+            status, per_segment[0], last_symbols, halves[0], halves[1], per_segment[1],
+            segment_mask(run.wrap_segments), segment_mask(run.tight_segments)]
     write_hex(os.path.join(folder, "meta.hex"), 32, meta)
 
     core_cycles = int(len(run.lines) * 8.0128 / 7.2859)
@@ -598,7 +629,34 @@ def loop():
     run.configure(code, 8, loop=loop_register(1, 5), track=(1 << 16) | 5, stop_first=True)
     run.words_to(126, after=15)
     run.words_to(75)
-    run.expected_images = [4, 2]
+    run.mark("stop")
+
+    # Put the path at the wrap from lag 1015 to lag 0, so that noise moves the tracked lag
+    # between m = 126 and m = 0, with images of two symbols and then one long image
+    code = model.random_code(1203, 96)
+    paths = [model.Path(1012, 0.8 + 0.3j)]
+    run.channel = Channel(code, paths, carrier_step=0.0003, noise=0.7, seed=19)
+    run.configure(code, 2, loop=loop_register(3, 6), stop_first=True)
+    run.words_to(126, after=2 * 16 - 1)
+    run.words_to(50)
+    run.mark("stop")
+    run.channel = Channel(code, paths, carrier_step=0.0003, noise=0.7, seed=21)
+    run.configure(code, 201, loop=loop_register(3, 6), stop_first=True)
+    run.words_to(126, after=200)
+    run.words_to(60)
+    run.mark("stop")
+
+    # Track a lag of the first row in images of two symbols, with the core clock giving only
+    # 256.25 cycles for the 254 words of an image, which leaves room for the pause before the
+    # one tracked word that updates the loop and for no other
+    paths = [model.Path(3, 0.6 + 0.7j), model.Path(515, 0.4 - 0.2j)]
+    run.channel = Channel(code, paths, carrier_step=0.0003, noise=0.6, seed=22)
+    run.configure(code, 2, loop=loop_register(1, 5), track=(1 << 16) | 3, stop_first=True)
+    run.words_to(126, after=2 * 24 - 1)
+    run.words_to(40)
+    run.wrap_segments = {2, 3}
+    run.tight_segments = {4}
+    run.expected_images = [4, 2, 16, 1, 24]
     return run
 
 

@@ -170,6 +170,93 @@ def test_loop_update_reaches_phasor_six_words_later():
     assert len(phasors) == 11
 
 
+def test_adjacent_tracked_words_both_reach_the_loop():
+    print("checking two tracked words one word apart, at the wrap from lag 1015 to lag 0")
+    code = model.random_code(1, 100)
+    kp, ki = 3, 6
+    lines = stream(code, [model.Path(1012, 0.8 + 0.3j)], FILL + 30 * SYMBOL, carrier_step=0.0003,
+                   noise=0.7, seed=1)
+    core = model.Core()
+    for addr, data in configuration(code, 200, loop=(1 << 8) | (ki << 4) | kp):
+        core.write(addr, data)
+    phase = []
+    freq = []
+    for index, line in enumerate(lines):
+        core.word(line & 0xFFFF, index == 0)
+        phase.append(core.phase)
+        freq.append(core.freq)
+
+    # Find a symbol that tracks m = 126 followed by one that tracks m = 0
+    pairs = [(one, two) for one, two in zip(core.detections, core.detections[1:]) if two["n"] - one["n"] < 5]
+    assert pairs
+    first, second = pairs[0]
+    w1 = first["n"]
+    w2 = second["n"]
+    assert w2 == w1 + 1
+    assert core.words[w1]["m"] == model.POSITIONS - 1 and core.words[w2]["m"] == 0
+    e1 = first["error"]
+    e2 = second["error"]
+    assert e1 >> kp != 0 and e2 >> kp != 0
+    print(f"tracked words {w1} and {w2}, errors {e1} and {e2}")
+
+    # Step the loop by hand: each F and D at its own w + 4, both errors in order
+    f = freq[w1 + 3]
+    p = phase[w1 + 3]
+    for n in range(w1 + 4, w2 + 8):
+        correction = 0
+        if n == w1 + 4:
+            f = model.sat16(f + (e1 >> ki))
+            correction = e1 >> kp
+        if n == w2 + 4:
+            f = model.sat16(f + (e2 >> ki))
+            correction = e2 >> kp
+        p = (p + f + correction) & 0xFFFF
+        assert freq[n] == f and phase[n] == p, n - w1
+    table = model.phasor_table(5)
+    for n in range(w1 + 2, w2 + 8):
+        assert core.words[n]["phasor"] == table[phase[n - 2] >> 10], n - w1
+    assert phase[w1 + 4] != (phase[w1 + 3] + freq[w1 + 3]) & 0xFFFF
+
+
+def test_tracked_words_three_apart():
+    print("checking two tracked words three words apart")
+    core = model.Core()
+    core.write(model.ADDR_LOOP, (1 << 8) | (2 << 4) | 1)
+    core.running = True
+    core.freq = 100
+    core.pending = [(10, -40), (13, 64)]
+    phases = []
+    for n in range(16):
+        core.word_count = n
+        core.k = 0
+        core.word(0, False)
+        phases.append((core.phase, core.freq))
+    assert phases[9] == (1000, 100)
+    assert phases[10] == (1000 + 90 - 20, 90)
+    assert phases[12] == (1070 + 2 * 90, 90)
+    assert phases[13] == (1250 + 106 + 32, 106)
+    assert phases[14] == (1388 + 106, 106)
+    assert core.pending == []
+
+
+def test_adc_reset_delivers_its_first_word():
+    print("checking that the word at the first edge of an adc reset is delivered")
+    code = model.random_code(16, 90)
+    paths = [model.Path(100, 1.0)]
+    reset = model.STIM_ADC_RESET | model.STIM_VALID
+    for delivered in (True, False):
+        lines = stream(code, paths, FILL + 2 * SYMBOL)
+        if delivered:
+            lines[-1] |= reset
+        else:
+            lines[-1:] = [lines[-2] | reset, lines[-1] | reset]
+            lines[-3] &= ~model.STIM_VALID
+        lines += [reset] * 3 + [model.STIM_VALID | 0x5A5A] * 2 + [0] * 4
+        core = play(lines, configuration(code, 2))
+        assert len(core.images) == int(delivered), delivered
+        assert bool(core.status & model.STATUS_STREAM_GAP) != delivered
+
+
 def test_reference_from_two_symbols_back():
     print("checking the double-buffered tracked lag and reference")
     code = model.random_code(9, 100)
