@@ -366,6 +366,7 @@ ci-function: $(BUILD)/views.done
 	signoff run signoff/cir.toml --only lock,design,bench,mutants,coverage -j 6 --out $(CI_OUT)/function
 	python3 -m pytest -q tests/test_model.py
 	$(MAKE) code-hold-fault
+	$(MAKE) bench-white-box bench-white-box-fault
 
 ci-layout:
 	$(MAKE) ci-flow $(CI_DB)
@@ -382,7 +383,8 @@ SIGNOFF_OUT := build/signoff/cir
 SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault scan-report scan-report-fault \
                    scan-shift scan-shift-fault trunk-report trunk-report-fault \
                    transition-report transition-report-fault clock-report clock-report-fault \
-                   fourstate fourstate-fault loop-cycles loop-cycles-fault check-gds-fault \
+                   fourstate fourstate-fault reset-assert reset-assert-fault \
+                   bench-white-box bench-white-box-fault loop-cycles loop-cycles-fault check-gds-fault \
                    code-hold-fault handoff handoff-check handoff-check-fault
 
 .PHONY: signoff signoff-scripts

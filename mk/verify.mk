@@ -1,4 +1,4 @@
-# Four-state and carrier loop checks in Icarus Verilog
+# Four-state, reset and carrier loop checks in Icarus Verilog
 
 VERIFY_OUT ?= build/verify
 # The netlist that the four-state run reads: the synthesized one by default, the final
@@ -6,7 +6,7 @@ VERIFY_OUT ?= build/verify
 # flow's stages depend on their own output (make drops the loop and the hash rule fails).
 FOURSTATE_NETLIST ?= $(NETLIST)
 
-.PHONY: fourstate fourstate-fault loop-cycles loop-cycles-fault
+.PHONY: fourstate fourstate-fault reset-assert reset-assert-fault loop-cycles loop-cycles-fault
 
 # Simulate the RTL and the synthesized netlist with every register unknown at power-up
 fourstate: $(FOURSTATE_NETLIST)
@@ -23,6 +23,17 @@ fourstate-fault: $(FOURSTATE_NETLIST)
 	  echo "FAIL: fourstate.py passed the netlist with a reset removed"; exit 1; \
 	fi
 	echo "PASS: fourstate.py rejected the netlist with a reset removed"
+
+# Sweep the fall of adc_rst_n across the adc_clk period on the sample side's gates with cell delays
+reset-assert:
+	python3 scripts/reset_assert.py --out $(VERIFY_OUT)/reset_assert
+
+# Use a reset synchronizer that asserts its output as soon as the port falls: the check must fail
+reset-assert-fault:
+	if python3 scripts/reset_assert.py --fault --out $(VERIFY_OUT)/reset_assert_fault; then \
+	  echo "FAIL: reset_assert.py passed the sample side with a reset synchronizer that asserts at once"; exit 1; \
+	fi
+	echo "PASS: reset_assert.py rejected the sample side with a reset synchronizer that asserts at once"
 
 # Count the cycles from the tracked correlator output to the distribution registers
 loop-cycles:
