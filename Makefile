@@ -241,10 +241,15 @@ $(BUILD)/3_place.odb: $(call hash,$(BUILD)/3_2_stitch.odb $(FUNC_SDC) flow/commo
 .PHONY: place
 place: $(BUILD)/3_place.odb
 
-# Clock trees, repair and hold cells
-$(BUILD)/4_1_cts.odb: $(call hash,$(BUILD)/3_place.odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/cts.tcl) \
+# Clock trees
+$(BUILD)/4_0_tree.odb: $(call hash,$(BUILD)/3_place.odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/cts.tcl) \
+                       $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
+	$(call timed,cts,$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_0_tree.log)
+
+# Repair and hold cells after the trees
+$(BUILD)/4_1_cts.odb: $(call hash,$(BUILD)/4_0_tree.odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/cts_repair.tcl) \
                       $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
-	$(call timed,cts,$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log)
+	$(call timed,cts_repair,$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/4_1_cts.log)
 
 # Hold repair in shift mode
 $(BUILD)/4_cts.odb: $(call hash,$(BUILD)/4_1_cts.odb $(SHIFT_SDC) flow/common.tcl flow/corners.tcl flow/shift_hold.tcl) \
