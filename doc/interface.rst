@@ -271,8 +271,9 @@ carries the correction. This holds while the four reads after a tracked word
 that updates the loop follow in consecutive cycles. To keep them so, the
 block pauses its input FIFO reads for two core cycles before each such
 tracked word, except one within the four reads after another. No pause is
-taken during those four reads, so they stay back to back. At the full input
-rate with no gap, ``LOOP_SLIP`` stays clear.
+taken during those four reads, so they stay back to back. Apart from these
+pauses the block reads a word in every core cycle in which the FIFO holds
+one. At the full input rate with no gap, ``LOOP_SLIP`` stays clear.
 
 Two tracked words that update the loop can lie within four words of each
 other, for example when the tracked word moves from m = 126 to m = 0 at a
