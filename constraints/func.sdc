@@ -158,13 +158,31 @@ if {[llength $lockups] > 0} {
 # Port budgets
 source /opt/signoff/sdc.tcl
 
+# Earliest mean clock arrival over the loaded corners, 0 before the tree
+# A minimum input delay of its negative against the reference pin counts from the clock
+# port, exactly at the fastest loaded corner, so at every corner when one is loaded.
+proc earliest_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set earliest 0.0
+  set first 1
+  foreach corner [dict keys $means] {
+    set mean [mean_clock_arrival $clock $corner]
+    if {$first || $mean < $earliest} {
+      set earliest $mean
+      set first 0
+    }
+  }
+  return $earliest
+}
+
 # Readout port on core_clk
 # An input's latest change counts from the mean clock arrival, its earliest from the clock
 # edge at the block's clock port, so that hold gets no credit for the block's insertion.
 set core_outside [at_mean_arrival core_clk]
+set core_port_edge [expr {-[earliest_mean_arrival core_clk]}]
 set rd_inputs [get_ports {rd_req_valid rd_req_addr* rd_rsp_ready rd_img_release}]
 set_input_delay {*}$core_outside -max 4.74 $rd_inputs
-set_input_delay -clock core_clk -min 0.0 -add_delay $rd_inputs
+set_input_delay {*}$core_outside -min $core_port_edge $rd_inputs
 
 # Add the mean core_clk insertion to the readout output budget, the largest over the loaded
 # corners, so that the outputs get no credit for it. The ranging engine's clock is not known
@@ -182,7 +200,7 @@ set_output_delay {*}$core_outside -min 0.0 $rd_outputs
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$core_outside -max 2.9144 $scan_inputs
-set_input_delay -clock core_clk -min 0.0 -add_delay $scan_inputs
+set_input_delay {*}$core_outside -min $core_port_edge $scan_inputs
 set_output_delay {*}$core_outside -max 2.9144 $scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 
@@ -190,13 +208,13 @@ set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 set adc_outside [at_mean_arrival adc_clk]
 set smp_inputs [get_ports {smp_data* smp_valid}]
 set_input_delay {*}$adc_outside -max 3.606 $smp_inputs
-set_input_delay -clock adc_clk -min 0.0 -add_delay $smp_inputs
+set_input_delay {*}$adc_outside -min [expr {-[earliest_mean_arrival adc_clk]}] $smp_inputs
 
 # Register port on reg_clk
 set reg_outside [at_mean_arrival reg_clk]
 set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata*}]
 set_input_delay {*}$reg_outside -max 10.4167 $cfg_inputs
-set_input_delay -clock reg_clk -min 0.0 -add_delay $cfg_inputs
+set_input_delay {*}$reg_outside -min [expr {-[earliest_mean_arrival reg_clk]}] $cfg_inputs
 set_output_delay {*}$reg_outside -max 10.4167 $cfg_outputs
 set_output_delay {*}$reg_outside -min 0.0 $cfg_outputs

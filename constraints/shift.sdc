@@ -44,16 +44,34 @@ set_load 0.020 [get_ports {rd_req_ready rd_rsp_valid rd_rsp_data* rd_img_done rd
 # Port budgets
 source /opt/signoff/sdc.tcl
 
+# Earliest mean clock arrival over the loaded corners, 0 before the tree
+# A minimum input delay of its negative against the reference pin counts from the clock
+# port, exactly at the fastest loaded corner, so at every corner when one is loaded.
+proc earliest_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set earliest 0.0
+  set first 1
+  foreach corner [dict keys $means] {
+    set mean [mean_clock_arrival $clock $corner]
+    if {$first || $mean < $earliest} {
+      set earliest $mean
+      set first 0
+    }
+  }
+  return $earliest
+}
+
 # Count each input's earliest change from the clock edge at the block's clock port, and
 # every other delay from the mean clock arrival.
 # Give the tester 40% of the period each way at the scan ports. The chip's scan routing
 # and pads sit outside this block, and 30 ns inside is far more than the first and last
 # chain hops need.
 set core_outside [at_mean_arrival core_clk]
+set core_port_edge [expr {-[earliest_mean_arrival core_clk]}]
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$core_outside -max 20.0 $scan_inputs
-set_input_delay -clock core_clk -min 0.0 -add_delay $scan_inputs
+set_input_delay {*}$core_outside -min $core_port_edge $scan_inputs
 set_output_delay {*}$core_outside -max 20.0 $scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 
@@ -61,20 +79,20 @@ set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 set rd_inputs [get_ports {rd_req_valid rd_req_addr* rd_rsp_ready rd_img_release}]
 set rd_outputs [get_ports {rd_req_ready rd_rsp_valid rd_rsp_data* rd_img_done rd_img_sel}]
 set_input_delay {*}$core_outside -max 20.0 $rd_inputs
-set_input_delay -clock core_clk -min 0.0 -add_delay $rd_inputs
+set_input_delay {*}$core_outside -min $core_port_edge $rd_inputs
 set_output_delay {*}$core_outside -max 20.0 $rd_outputs
 set_output_delay {*}$core_outside -min 0.0 $rd_outputs
 
 set adc_outside [at_mean_arrival adc_clk]
 set smp_inputs [get_ports {smp_data* smp_valid}]
 set_input_delay {*}$adc_outside -max 20.0 $smp_inputs
-set_input_delay -clock adc_clk -min 0.0 -add_delay $smp_inputs
+set_input_delay {*}$adc_outside -min [expr {-[earliest_mean_arrival adc_clk]}] $smp_inputs
 
 set reg_outside [at_mean_arrival reg_clk]
 set cfg_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
 set cfg_outputs [get_ports {cfg_ack cfg_rdata*}]
 set_input_delay {*}$reg_outside -max 20.0 $cfg_inputs
-set_input_delay -clock reg_clk -min 0.0 -add_delay $cfg_inputs
+set_input_delay {*}$reg_outside -min [expr {-[earliest_mean_arrival reg_clk]}] $cfg_inputs
 set_output_delay {*}$reg_outside -max 20.0 $cfg_outputs
 set_output_delay {*}$reg_outside -min 0.0 $cfg_outputs
 
