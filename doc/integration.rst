@@ -108,8 +108,8 @@ Clock insertion as built
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Late arrival of the rising edge at the sinks, in ns, from ``make
-clock-report`` on the final database of the release run (runs/010, release
-1.0, not signed off).
+clock-report`` on the final database of runs/018 (commit 1f7740e for the
+report, layout of fc6e261; not signed off).
 
 .. list-table::
    :header-rows: 1
@@ -119,31 +119,31 @@ clock-report`` on the final database of the release run (runs/010, release
      - Unaged slow
      - Fast
    * - ``core_clk``, 7,164 registers
-     - 1.113, 1.893, 2.507
-     - 1.040, 1.770, 2.354
-     - 0.472, 0.820, 1.185
+     - 1.072, 1.792, 2.146
+     - 1.002, 1.674, 2.006
+     - 0.454, 0.759, 0.934
    * - ``core_clk``, 16 SRAM clock pins
-     - 1.016, 1.259, 1.772
-     - 0.948, 1.177, 1.657
-     - 0.427, 0.559, 0.773
+     - 0.898, 1.103, 1.448
+     - 0.839, 1.031, 1.357
+     - 0.372, 0.478, 0.656
    * - ``core_clk``, readout branch, 50 port registers
-     - 1.113, 1.572, 1.798
-     - 1.040, 1.468, 1.680
-     - 0.472, 0.655, 0.752
+     - 1.072, 1.443, 1.638
+     - 1.002, 1.348, 1.534
+     - 0.454, 0.593, 0.690
    * - ``adc_clk``, 345 registers
-     - 0.618, 0.660, 0.692
-     - 0.576, 0.616, 0.648
-     - 0.248, 0.275, 0.302
+     - 0.713, 0.738, 0.761
+     - 0.665, 0.688, 0.711
+     - 0.291, 0.303, 0.314
    * - ``reg_clk``, 83 registers
-     - 0.546, 0.555, 0.563
-     - 0.509, 0.517, 0.525
-     - 0.219, 0.226, 0.234
+     - 0.518, 0.528, 0.536
+     - 0.482, 0.491, 0.500
+     - 0.206, 0.213, 0.219
 
 The readout branch is planned at 1.5 ns at the aged slow corner
-(*Lakeside-CIR plan*, section Readout clock branch); as built its registers arrive
-0.32 ns before the core_clk register mean, and the registers behind the
-response clock gate arrive after the branch target, which is why the
-``rd_`` outputs still miss (runs/010).
+(*Lakeside-CIR plan*, section Readout clock branch). As built its registers
+arrive 0.35 ns before the ``core_clk`` register mean, and the readout outputs
+meet their budget in runs/018. The readout inputs do not meet setup and hold
+together in that run (runs/018, section Readout inputs).
 
 Resets
 ------
@@ -397,12 +397,15 @@ Constraints
 as read on the final layout with its parasitics at the aged slow corner, and
 written out by ``write_sdc``. Every value is a number, and no procedure is
 needed to read them. A delay that counts from the mean clock arrival (see
-Clocks) has a reference pin, the register clock pin nearest that arrival. A
-minimum input delay has none and counts from the clock port. The maximum
-delay of the readout outputs is 4.74 ns plus the largest mean ``core_clk``
-insertion over the corners, set against the mean arrival, so that it counts
-from the ``core_clk`` port. The plain constraints are read at the aged slow
-corner alone, so this figure holds that corner's insertion.
+Clocks) has a reference pin, the register clock pin nearest that arrival.
+A minimum input delay is set against the same pin at minus the mean arrival,
+so that it counts from the clock port. The maximum delay of the readout
+outputs is 4.74 ns plus the largest mean ``core_clk`` insertion over the
+corners, set against the mean arrival, so that it also counts from the
+``core_clk`` port. The plain constraints are read at the aged slow corner
+alone, so these figures hold that corner's insertion. Where you time the
+block at another corner, count the inputs' minimum delay from the clock port
+at that corner.
 
 Aged views
 ~~~~~~~~~~

@@ -808,7 +808,12 @@ the mean arrival. The port registers therefore take a branch of their own
 whose mean insertion at the register pins is 1.5 ns at the aged slow corner
 (``READOUT_CLOCK_INSERTION_NS``), which leaves about 0.26 ns on the outputs
 and keeps the registers together rather than spread over the tree's 1.7 to
-2.4 ns. The branch is built after the tree: a
+2.4 ns. No L meets the inputs' hold, which counts from the ``core_clk`` port,
+together with their setup, which counts from the mean arrival M: the data is
+stable at a port register for at most 7.2859 - 0.2186 - 4.74 - M, about
+0.3 ns at the aged slow corner, and a data path that is longer than L at the
+fast corner is longer than L by more than that at the slow one (runs/018,
+section Readout inputs). The branch is built after the tree: a
 repeater every 250 um from the ``core_clk`` tree buffer whose arrival fits, a
 root buffer beside the registers, leaf buffers of at most eight registers,
 and delay buffers at the root until the registers' mean is within half a

@@ -58,3 +58,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 017-P9,partial channel blockages dropped before the placement stage's legalization,global route (from 3_2_stitch),-0.791,-11.67,0.025,0,not run,,,first legalization 2.4 um average (11.5 before); tiles over 90 %: 3 (46); wire length 5.04 m (5.34 m); taken into flow/place.tcl
 017-P10,partial channel blockages made full for global placement,detailed placement (from 2_pdn),-0.28,-0.66,,,not run,,,density target raised (GPL-0302); 83 tiles over 70 % (P9: 19); stopped; not kept
 017-clean-27bd038 (partial; stopped in sign-off with the session),27bd038,signoff (clean make signoff; DRC LVS power IR gatesim mutants and scripts not reported),-0.0945,-0.0994,,0,0 markers after each ECO round,,,clock slew and data slews met; setup 2 endpoints into u_loop.error_value[12]; readout output setup -0.0384 ns on 3; detailed route 1049 s; ECO rounds 557 607 402 s
+018-pause-reset-input-hold,fc6e261 layout; 6dcda65 sign-off,signoff (signoff run whole on the layout of fc6e261),-1.6621,-21.41,0.0406,0,0,1080380,,readout and scan inputs miss setup at the slow corners with hold from the clock port met (pending); every other check passes; clock slew 117.08 ps at typical; trunk report 1363.5 um off layer; detailed route 1451 s at 8 threads; ECO rounds 803 1039 546 s

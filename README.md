@@ -11,9 +11,10 @@ AEC-Q100 grade 2.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the final database of runs/017: two columns of four SRAMs with
-the logic between and beside them. The lanes' logic is not held in the bands at
-their macros' pin edges (see Open). doc/images/placed.png shows the placement alone.
+The picture shows the final database of runs/018: two columns of four SRAMs with
+the logic between and beside them. Global placement is seeded with each lane's
+logic in a band at its macros' pin edges (flow/lanes.py) and may move it
+out. doc/images/placed.png shows the placement alone.
 
 ## Status
 
@@ -24,48 +25,49 @@ off**: the release run, a clean-checkout `make signoff` of that commit
 after three routed attempts (runs/005, runs/007 with runs/008, runs/010),
 with the best figure of that run and its cause in runs/010.
 
-The latest routed run is runs/017, in a fresh clone with an empty `build/`
-and HOME: `make route` of 5d6b8e1 (`THREADS=9`), then `make signoff` of
-4d9bf3c in the same build (`THREADS=11`), which reran nothing before the
-routed database's extraction. It is therefore not one clean run of one
-commit. 4d9bf3c gives each register one useful-skew cell from a delay
-ladder and takes far slew buffers back to their drivers as `sg13g2_buf_4`.
-SIGNOFF FAIL: 26 passed; failed: slack and electrical, each only because its
-pending row had nothing left under it (setup +0.0186 ns and every slew met;
-the rows were removed afterwards and runs/signoff.csv rewritten from this
-build), and clocks: clock slew 304.55 ps at typical against 150 ps at four
-lane 0 registers, whose skew delay cells landed 92.6 to 112.1 um away in
-rows full of registers. Hold, the readout outputs, the crossings, DRC (0
-violations), LVS, IR and power pass. Of the project scripts, the floorplan
-check, scan report, shift run, clock report, four-state run (RTL and final
-netlist), loop cycles, the code hold check and hand-off readback pass; the
-trunk report (2,893.6 um off layer) and the transition report (clock 0.495
-ns at the aged slow corner at three of those registers) fail.
-The figures in the table are from runs/017 (commit 4d9bf3c for the stages
-from the routed database on) where the run is named so. The commits after it
-change the placement stage (the channel blockages are dropped before
-legalizing), comments and docs; their one clean run was stopped in sign-off
-(see Open).
+The latest layout is runs/018, of the read pause, reset and input hold
+repairs (75da5ff): a fresh clone with an empty `build/`, `make
+build/cir/final.gds` at fc6e261 (`THREADS=8`), the project scripts by `make
+signoff` at 1f7740e in that build, and the sign-off command run whole at
+6dcda65 on the same database (`signoff run ... --record`), whose SDC sets the
+minimum input delays against the reference pin. The stages were not rebuilt
+with that SDC, so it is not one clean run of one commit
+(runs/018-pause-reset-and-input-hold-repairs.rst).
+
+Its verdict is SIGNOFF OPEN (27 passed, slack open). The one failing check is slack, under its
+two pending rows: the readout inputs miss setup at the two slow corners
+(-1.662 ns aged, -1.435 ns unaged, 18 and 16 endpoints), and hold is met at
+every corner with each input's earliest change counted from its clock port.
+The specification counts the ranging engine's latest change from the mean
+clock arrival, which leaves a port register about 0.3 ns at the aged slow
+corner for setup and hold together, so no layout meets both (runs/018,
+section Readout inputs). Every other check of the command passes, clock slew
+included. Of the project scripts, only the trunk report fails (1,363.5 um off
+layer in 144 nets).
+
+The figures in the table are from runs/018 unless another run is named.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| sustained sample rate, `bench_msps` >= 998.4 | 998.4 | signoff, runs/017, 4d9bf3c |
-| 64-lag window while accumulating, `bench_window_cycles` <= 1500 | 712 | signoff, runs/017, 4d9bf3c |
-| coverage, 90 % of lines and branches | passes | signoff, runs/017, 4d9bf3c |
-| mutants | bars met; survivors: `s4_valid` and `s2_ref_load` reset removal (unobservable, see Open) | signoff, runs/017, 4d9bf3c |
-| setup slack, aged slow corner | met: +0.0186 ns | signoff, runs/017, 4d9bf3c |
-| readout outputs, no credit for clock latency | setup and hold met | signoff, runs/017, 4d9bf3c |
-| hold, both modes, all corners | met (0.055 ns at the fast corner) | signoff, runs/017, 4d9bf3c |
-| data slew, capacitance, fanout | met | signoff, runs/017, 4d9bf3c |
-| clock slew and clock skew at port registers | clock slew 304.55 ps at typical at 4 lane 0 registers (limit 150 ps, open); port registers within 0.188 ns of the mean; core_clk skew 1.64 ns with the ECO's useful skew | signoff, runs/017, 4d9bf3c |
-| clock domain crossings | pass | signoff, runs/017, 4d9bf3c |
-| DRC, LVS, routing, parasitics, antenna, IR, power | pass: DRC (0 violations, 2,111 s), LVS, routing, parasitics, antenna, IR (0.18 %), power 131.2 mW on the workload | signoff, runs/017, 4d9bf3c |
-| scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, shift run of every chain passes | scan report, runs/017 |
-| carrier loop within six cycles | 6 (`make loop-cycles`) | runs/017 |
-| trunk on Metal4 and Metal5 at double width | 2,893.6 um off layer in 189 nets (open) | trunk report, runs/017 |
-| transitions, data 0.6 ns and clock 0.3 ns | clock 0.495 ns at three lane 0 registers (open); data 0.505 ns, at the aged slow corner on the flow's extraction | transition report, runs/017 |
-| four-state, final netlist | passes on RTL and final netlist, `scan_out` included | fourstate, runs/017 |
-| hand-off models against flat timing | every view reads back | handoff-check, runs/017 |
+| sustained sample rate, `bench_msps` >= 998.4 | 998.4 | signoff, runs/018, 6dcda65 |
+| 64-lag window while accumulating, `bench_window_cycles` <= 1500 | 712 | signoff, runs/018, 6dcda65 |
+| coverage, 90 % of lines and branches | passes | signoff, runs/018, 6dcda65 |
+| mutants | bars met; survivors: `s4_valid` and `s2_ref_load` reset removal (unobservable, see Open) | signoff, runs/018, 6dcda65 |
+| setup slack, aged slow corner | readout and scan inputs -1.662 ns (18 endpoints, open); the paths between registers and the outputs are met | signoff, runs/018, 6dcda65 |
+| readout outputs, no credit for clock latency | setup and hold met | signoff, runs/018, 6dcda65 |
+| hold, both modes, all corners, inputs from the clock port | met (0.041 ns) | signoff, runs/018, 6dcda65 |
+| data slew, capacitance, fanout | met | signoff, runs/018, 6dcda65 |
+| clock slew and clock skew at port registers | met | signoff, runs/018, 6dcda65 |
+| clock domain crossings | pass | signoff, runs/018, 6dcda65 |
+| DRC, LVS, routing, parasitics, antenna, IR, power | pass: DRC (0 violations, 2,464 s), LVS, routing, parasitics, antenna, IR (0.12 %), power 128.65 mW on the workload | signoff, runs/018, 6dcda65 |
+| scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, shift run of every chain passes | scan report, runs/018 |
+| carrier loop within six cycles | 6 (`make loop-cycles`) | runs/018 |
+| trunk on Metal4 and Metal5 at double width | 1,363.5 um off layer in 144 nets (open) | trunk report, runs/018 |
+| transitions, data 0.6 ns and clock 0.3 ns | met: data 0.497 ns, clock 0.228 ns at the aged slow corner | transition report, runs/018 |
+| four-state, final netlist | passes on RTL and final netlist | fourstate, runs/018 |
+| sample-side reset in traffic, gates with cell delays | passes at the fast and slow corners (1,419 resets) | reset-assert, runs/018 |
+| read pause (white-box assertion) | passes in all 12 bench runs | bench-white-box, runs/018 |
+| hand-off models against flat timing | every view reads back (built with the SDC of 1f7740e) | handoff-check, runs/018 |
 
 ### RTL freeze
 
@@ -77,6 +79,15 @@ enable. Behaviour at the ports is unchanged and the bench passes. At freeze
 the netlist has 44,175 cells (43,453 without buffers) and 1,530,432 um2 of
 cell and macro area; the die is 2233.92 x 1489.32 um (3.327 mm2). The
 corrected planned size is 44,200 cells (doc/plan.rst, Size).
+
+Function verification then found three RTL faults, mended in 75da5ff and laid
+out in runs/018: the read pause was taken before an m = 0 word that starts a
+new image, and before a tracked word among the four reads after another one,
+and an asynchronously asserted sample-side reset could split the FIFO write
+pointer. Each reset is now asserted, as well as released, at the second edge
+of its own clock, and the bench, the reference model and the interface follow
+the new rules (*Lakeside-CIR interface*, Phase detector and loop filter,
+Resets).
 
 ### Closed
 - Specification, plan, review tables (DR, R2, S and R3 findings) and
@@ -133,45 +144,60 @@ corrected planned size is 44,200 cells (doc/plan.rst, Size).
   buffer input on the tree stage's estimate fell from 0.598 to 0.449 ns
   (runs/015 V7).
 - CI: function checks beside the flow through global placement and stitching,
-  floorplan and scan checks there, `signoff run --early`; a dry run of
-  `.ci/run` on a fresh clone of 4d9bf3c with an empty HOME passed in 1,255 s
-  (`THREADS=4`). The later commits change docs, records and the layout
-  picture only.
+  floorplan and scan checks there, `signoff run --early`, and the white-box
+  pause run with its fault run.
+
+- Read pause (75da5ff): no pause before the m = 0 word that follows an
+  image's last word, none during the four reads after a tracked word, none
+  before a word with a gap flag or when STOP ends the image. The bench's loop
+  run has segments at the lag 1015/0 wrap (SYMBOLS 1 and 200, LOOP_SLIP
+  polled, images against the model) and one at a core clock just fast
+  enough for one pause per image; on the RTL before the repair it fails at
+  89.3 us on LOOP_SLIP, and `make bench-white-box-fault` fails at 61.1 us.
+- Resets at clock edges (75da5ff): each reset port is sampled by its
+  synchronizer, so no reset clears a register between edges. `make
+  reset-assert` sweeps the fall of `adc_rst_n` across the `adc_clk` period on
+  the sample side's gates with cell delays at the fast and slow corners (1,419
+  resets, no flop's D inside its window, every word delivered as the
+  interface says); with the old synchronizer it fails on `write_binary`, the
+  entries' gap flag and the counts.
+- Clock slew at typical and every transition: met in runs/018 (clock slew
+  check of the command; transition report: data 0.497 ns, clock 0.228 ns),
+  after the placement stage stopped legalizing against the channels' partial
+  blockages (27bd038).
+- Tree stage: `repair_design` crashed (signal 11) in the session that built
+  the trees; the repair now runs in a session of its own (fc6e261) and ran
+  cleanly in runs/018.
+- CI: a dry run of `.ci/run` on a fresh clone of 1f7740e with an empty HOME
+  passed in 1,671 s (`THREADS=4`, beside a layout run). The later commits
+  change the SDC's minimum input delays, the pending list, docs and records.
 
 ### Open
-- Clock slew (runs/017): 304.55 ps at typical against 150 ps at four lane 0
-  registers (`product_is[9]`, `[10]`, `[11]`, `write_q[13]`), and 0.495 ns
-  against the transition report's 0.3 ns at the aged slow corner at three of
-  them. Their useful-skew delay cells landed 92.6 to 112.1 um away: the rows
-  round them are full of registers, and a delay cell's weak output cannot
-  drive that much wire. An `sg13g2_buf_2` can (111.8 ps at 107 um) but gives
-  0.12 ns where these registers took 0.24 to 0.65 ns; runs/016's chains of
-  them kept clock slew at 132.5 ps but left setup at -0.0085 ns and 42 chain
-  nets that the trunk report counts as trunk. Moving old cells aside for the
-  new ones stopped the ECO's global route on GRT-0183 (runs/017 X1 to X4).
-  The room was lost in the placement stage: its legalizer treats the
-  channels' 50 % partial blockages as full ones and moved the 5,690 cells
-  that global placement had left in them (78 um at the median) into the
-  rows beside them, lane 0's rotator among them (runs/017, section Cause of
-  the crowding). The placement stage now drops those blockages before it
-  legalizes (flow/place.tcl, trial P9: 3 tiles of 40 by 40 um over 90 %
-  used against 46, legalization 2.4 um on average against 11.5 um, no
-  overflow at global route). This is committed after runs/017; its first
-  clean run, of 27bd038, was stopped in its sign-off with the session. It routed in 1,049 s against 2,461
-  s with no marker, and read setup at -0.33 ns on the routed extraction
-  before the ECO, against -0.68 ns in runs/017. Its sign-off, cut short,
-  reported clock slew and every data slew met, and setup missed at 2
-  endpoints into the carrier loop (-0.0945 ns) and 3 readout outputs
-  (-0.0384 ns) (runs/017, end of section Cause of the crowding).
-- Trunk: 2,893.6 um off Metal4 and Metal5 in 189 nets (runs/017; runs/016:
-  3,637.9 um, and 78 faults on chained skew nets, now gone). Read on runs/015:
-  every ECO round reroutes all trunk nets whole (2,027.9 um before the ECO),
-  an incremental global route put one trunk net's guide on Metal3, trunks
-  crowd the Metal4 columns at macro edges, and pin escapes step round the
-  grid's via stacks. None of the proposed fixes has been run through sign-off
-  (runs/016, section Trunk wire).
-- runs/017 is not one clean run: the stages to the routed database are of
-  5d6b8e1, the rest of 4d9bf3c in the same build.
+- Readout inputs (runs/018): setup is missed at the slow corners, -1.662 ns
+  at the aged one on 18 endpoints (the readout input registers, the response
+  clock gate's enable and two `scan_in` paths) and -1.435 ns at the unaged
+  one, with hold met at every corner from the clock port. The
+  specification's readout input budget counts the engine's latest change
+  (4.74 ns) from the mean `core_clk` arrival M and the earliest from the port,
+  so the data can be stable at a port register for at most 7.2859 - 0.2186 -
+  4.74 - M, about 0.3 ns at the aged slow corner. A data path long enough for
+  hold at the fast corner is then too long for setup at the slow one, for any
+  branch insertion (runs/018, section Readout inputs; doc/plan.rst, Readout
+  clock branch). The flow of runs/018 placed the hold cells while an SDC
+  fault of 75da5ff timed the inputs' latest change from the port too; with
+  6dcda65's SDC it would leave hold unmet instead, which was not run. The
+  item stays in signoff/pending as a miss of the budgets, not of the layout.
+- runs/018 is not one clean run: the layout is of fc6e261, the scripts of
+  1f7740e and the sign-off command of 6dcda65, whose SDC changes only the
+  minimum input delays. A clean `make signoff` of the closing commit was not
+  run.
+- Trunk: 1,363.5 um off Metal4 and Metal5 in 144 nets (runs/018; runs/017:
+  2,893.6 um in 189 nets): 766.7 um pin escapes, 389.9 um local connections,
+  206.9 um jogs. Read on runs/015: every ECO round reroutes all trunk nets
+  whole, an incremental global route put one trunk net's guide on Metal3,
+  trunks crowd the Metal4 columns at macro edges, and pin escapes step round
+  the grid's via stacks. None of the proposed fixes has been run through
+  sign-off (runs/016, section Trunk wire).
 - Rebuffer chains: setup repair no longer uses the rebuffer move after the
   clock tree (`repair_setup`), and no chain of three formed in runs/015,
   runs/016 or runs/017 (placement, tree and global route stages' counts).
@@ -181,15 +207,21 @@ corrected planned size is 44,200 cells (doc/plan.rst, Size).
 - The routed ECO's own setup figure is optimistic: its moves make nets that it
   reads without wire. It judges the nets it changed on the placement estimate
   for slew only.
-- Readout branch: the clock report of runs/017 gives the branch's 50
-  registers a mean late arrival of 1.468 ns at the aged slow corner (runs/015
-  and runs/016: 1.469 ns), against the plan's 1.5 ns, but spread from 1.098
-  to 1.654 ns; the
-  tree stage of runs/015 read 1.816 ns on the placement estimate. The
-  outputs meet their budget.
+- Readout branch: the clock report of runs/018 gives the branch's 50
+  registers a mean late arrival of 1.443 ns at the aged slow corner, against
+  the plan's 1.5 ns, spread from 1.072 to 1.638 ns; the tree stage read
+  1.780 ns on the placement estimate. The outputs meet their budget.
+- The ECO's useful skew can take a readout input register (runs/018:
+  `u_control.release_seen`, 0.339 ns later), which costs that input's hold.
 - Mutants `s4_valid` and `s2_ref_load` reset removal survive: each register
   reloads every cycle from a reset register while the clock runs in reset, so
   no legal test shows them.
+- The white-box pause assertion runs outside sign-off's bench (`make
+  bench-white-box`), since the bench that sign-off runs may not reach into the
+  design.
+- The reference model does not take a tracked-lag override of 1016 to 1023,
+  which the interface now specifies (the winner's lag is lag mod 8); no bench
+  run uses one.
 - Issue: the specification's cell limit is locked at 64,000 against a planned
   32,000; nothing fails under it.
 
@@ -212,6 +244,8 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 | `make scan-report scan-shift` | traces the eight chains and flushes a pattern through each in `shift` |
 | `make trunk-report transition-report clock-report` | trunk wire, transitions, insertion and skew on the final database |
 | `make fourstate loop-cycles` | the four-state Icarus run and the loop's six cycles |
+| `make reset-assert` | sweeps the fall of `adc_rst_n` on the sample side's gates with cell delays |
+| `make bench-white-box` | the bench with the white-box assertion on the read pause |
 | `make feed-points` | regenerates signoff/cir.power.toml, the supply feed points |
 | `make ci` | the test command: sign-off's function checks, the model's tests and the code-hold fault run, beside the flow through global placement and stitching with the floorplan and scan checks and `signoff run --early` |
 | `make handoff handoff-check` | the hand-off views in build/cir/handoff and their readback |
