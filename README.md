@@ -18,7 +18,7 @@ out. doc/images/placed.png shows the placement alone.
 
 ## Status
 
-Release 1.0 is commit 91dad9e, tagged `v1.0`. The block is **not signed
+Release 1.0 is commit 91dad9e. The block is **not signed
 off**: the release run, a clean-checkout `make signoff` of that commit
 (runs/010-release-1.0.rst), ends in SIGNOFF FAIL with setup missed by
 1.78 ns at the aged slow corner. It is released from that routed database
@@ -222,6 +222,8 @@ Resets).
 - The reference model does not take a tracked-lag override of 1016 to 1023,
   which the interface now specifies (the winner's lag is lag mod 8); no bench
   run uses one.
+- The tag `v1.0` was not in this session's fresh checkout, so release 1.0 is
+  named by its commit; a tag set here may not survive the landing.
 - Issue: the specification's cell limit is locked at 64,000 against a planned
   32,000; nothing fails under it.
 
