@@ -222,8 +222,8 @@ Resets).
 - The reference model does not take a tracked-lag override of 1016 to 1023,
   which the interface now specifies (the winner's lag is lag mod 8); no bench
   run uses one.
-- The tag `v1.0` was not in this session's fresh checkout, so release 1.0 is
-  named by its commit; a tag set here may not survive the landing.
+- The tag `v1.0` is not carried in every checkout of this repository, so
+  release 1.0 is named by its commit.
 - Issue: the specification's cell limit is locked at 64,000 against a planned
   32,000; nothing fails under it.
 
