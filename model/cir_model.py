@@ -416,7 +416,10 @@ class Core:
         magnitude = np.abs(data_i) + np.abs(data_q)
         if self.track_override:
             lag = self.track_lag
-            assert lag < LAGS
+
+            # Take row 0 for lags 1016 to 1023, which name no word
+            if lag >= LAGS:
+                lag %= LANES
         else:
             lag = int(np.argmax(magnitude))
         self.peak_lag = lag

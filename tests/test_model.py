@@ -270,6 +270,67 @@ def test_reference_from_two_symbols_back():
     assert len(winners) == 4
 
 
+@pytest.mark.parametrize("override", [1016, 1019, 1023])
+def test_override_past_last_lag_reports_first_row(override):
+    print(f"checking the peak tracker with the override on lag {override}, which names no word")
+    code = model.random_code(17, 100)
+    lane = override % model.LANES
+    lines = stream(code, [model.Path(lane, 0.5 - 0.4j), model.Path(500, 1.0 + 0.8j)],
+                   FILL + 4 * SYMBOL + 10, noise=0.6, seed=17)
+    core = model.Core()
+    for addr, data in configuration(code, 4, track=(1 << 16) | override):
+        core.write(addr, data)
+    assert core.read(model.ADDR_TRACK) == (1 << 16) | override
+
+    # Check each symbol's winner against row 0 of the bank
+    closed = 0
+    for index, line in enumerate(lines):
+        record = core.word(line & 0xFFFF, index == 0)
+        if record["m"] != model.POSITIONS - 1 or record["image"] is None:
+            continue
+        symbol = (record["k"] - FILL) // SYMBOL
+        value_i = int(core.bank_i[record["image"], 0, lane])
+        value_q = int(core.bank_q[record["image"], 0, lane])
+        magnitude = abs(value_i) + abs(value_q)
+        strongest = int(np.max(np.abs(core.bank_i[record["image"]]) + np.abs(core.bank_q[record["image"]])))
+        assert core.read(model.ADDR_PEAK_LAG) == lane, symbol
+        assert core.read(model.ADDR_PEAK_MAG) == magnitude > 0, symbol
+        assert core.winners[symbol] == (lane, value_i, value_q), symbol
+        assert magnitude < strongest, symbol
+        closed += 1
+    assert closed == 4
+
+
+def test_override_past_last_lag_tracks_first_row():
+    print("checking that the loop tracks lane lag mod 8 at m = 0 with the override on lag 1021")
+    code = model.random_code(18, 100)
+    override = 1021
+    lane = override % model.LANES
+    kp, ki = 2, 5
+    lines = stream(code, [model.Path(lane, 0.7 + 0.5j), model.Path(300, 1.0)], FILL + 6 * SYMBOL + 10,
+                   carrier_step=0.0004, noise=0.5, seed=18)
+    core = play(lines, configuration(code, 6, loop=(1 << 8) | (ki << 4) | kp, track=(1 << 16) | override))
+
+    # Sum row 0 of the lane over the image's symbols
+    opening = [r for r in core.words if r["m"] == 0 and r["image"] == 0]
+    assert len(opening) == 6
+    row_i = np.cumsum([int(r["r_i"][lane]) for r in opening])
+    row_q = np.cumsum([int(r["r_q"][lane]) for r in opening])
+
+    # Check the tracked lag, the tracked word and the error of symbols 2 to 5
+    assert len(core.detections) == 4
+    for symbol, detection in zip(range(2, 6), core.detections):
+        record = core.words[detection["n"]]
+        assert detection["lag"] == lane and record["tracked_lag"] == lane, symbol
+        assert record["k"] == FILL + symbol * SYMBOL and record["m"] == 0, symbol
+        n_i, n_q = model.normalize(int(row_i[symbol - 2]), int(row_q[symbol - 2]))
+        assert detection["error"] == int(record["r_q"][lane]) * n_i - int(record["r_i"][lane]) * n_q, symbol
+    assert any(detection["error"] != 0 for detection in core.detections)
+    tracked = [r for r in core.words if r["tracked"] and r["tracked_lag"] is not None]
+    assert [r["n"] for r in tracked] == [detection["n"] for detection in core.detections]
+    assert core.peak_lag == lane
+
+
 # Image control
 
 def test_release_frees_older_image():

@@ -219,9 +219,8 @@ Resets).
 - The white-box pause assertion runs outside sign-off's bench (`make
   bench-white-box`), since the bench that sign-off runs may not reach into the
   design.
-- The reference model does not take a tracked-lag override of 1016 to 1023,
-  which the interface now specifies (the winner's lag is lag mod 8); no bench
-  run uses one.
+- No bench run uses a tracked-lag override of 1016 to 1023; the reference
+  model and its unit tests cover it (the winner's lag is lag mod 8).
 - The tag `v1.0` is not carried in every checkout of this repository, so
   release 1.0 is named by its commit.
 - Issue: the specification's cell limit is locked at 64,000 against a planned
