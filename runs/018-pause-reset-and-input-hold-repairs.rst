@@ -135,9 +135,19 @@ branch analysis of the plan (section Readout clock branch) gives the input
 slack as L - 0.55 ns with no hold cells, which is the same window seen from
 the setup side.
 
-The flow of the corrected SDC would leave these inputs' hold unmet instead of
-their setup, since hold repair does not spend setup slack. That run was not
-made.
+Trial T1 ran the tree, its repair, the shift-mode hold stage and global
+route again from this run's placement with 6dcda65's SDC (the placement
+stages read the same constraints before the tree, where a reference pin
+does not yet exist). The functional hold repair after the tree left the
+readout inputs' hold unmet at the fast corner (-0.21 ns at
+``release_seen``, -0.14 ns at ``request_address``) with setup met
+(+0.005 ns). The shift-mode hold stage then inserted 92 delay cells, among
+them on the readout inputs, whose shift-mode minimum delay also counts from
+the port, and which that stage times against shift mode alone: on its
+database the readout inputs meet hold at the fast corner (+0.49 ns) and miss
+functional setup by up to 2.11 ns at the aged slow corner (placement
+estimate). The flow as it stands therefore reaches the same trade as this
+run.
 
 Sign-off
 --------

@@ -184,9 +184,12 @@ Resets).
   hold at the fast corner is then too long for setup at the slow one, for any
   branch insertion (runs/018, section Readout inputs; doc/plan.rst, Readout
   clock branch). The flow of runs/018 placed the hold cells while an SDC
-  fault of 75da5ff timed the inputs' latest change from the port too; with
-  6dcda65's SDC it would leave hold unmet instead, which was not run. The
-  item stays in signoff/pending as a miss of the budgets, not of the layout.
+  fault of 75da5ff timed the inputs' latest change from the port too. With
+  6dcda65's SDC (trial T1, to global route) the functional hold repair leaves
+  their hold unmet (-0.21 ns at fast) and the shift-mode hold stage, which
+  counts the minimum from the port too and sees no functional setup, puts
+  the delay cells back (functional setup -2.11 ns on the placement
+  estimate). The item stays in signoff/pending as a miss of the budgets.
 - runs/018 is not one clean run: the layout is of fc6e261, the scripts of
   1f7740e and the sign-off command of 6dcda65, whose SDC changes only the
   minimum input delays. A clean `make signoff` of the closing commit was not
