@@ -35,8 +35,9 @@ with that SDC, so it is not one clean run of one commit
 (runs/018-pause-reset-and-input-hold-repairs.rst).
 
 Its verdict is SIGNOFF OPEN (27 passed, slack open). The one failing check is slack, under its
-two pending rows: the readout inputs miss setup at the two slow corners
-(-1.662 ns aged, -1.435 ns unaged, 18 and 16 endpoints), and hold is met at
+two pending rows: the readout inputs, and two `scan_in` paths, miss setup at
+the two slow corners (-1.662 ns aged, -1.435 ns unaged, 18 and 16
+endpoints), and hold is met at
 every corner with each input's earliest change counted from its clock port.
 The specification counts the ranging engine's latest change from the mean
 clock arrival, which leaves a port register about 0.3 ns at the aged slow
