@@ -169,11 +169,9 @@ Resets).
 - Tree stage: `repair_design` crashed (signal 11) in the session that built
   the trees; the repair now runs in a session of its own (fc6e261) and ran
   cleanly in runs/018.
-- CI: a dry run of `.ci/run` on a fresh clone of 1f7740e with an empty HOME
-  passed in 1,671 s (`THREADS=4`, beside a layout run). The later commits
-  change the SDC's minimum input delays, the pending list, docs and records.
-
-### Open
+- CI: a dry run of `.ci/run` on a fresh clone of 56cb116 with an empty HOME
+  passed in 1,814 s (`THREADS=4`, beside other runs). The later commits change
+  the model and its tests, docs and records.
 - Readout inputs (runs/018): setup is missed at the slow corners, -1.662 ns
   at the aged one on 18 endpoints (the readout input registers, the response
   clock gate's enable and two `scan_in` paths) and -1.435 ns at the unaged
