@@ -172,6 +172,8 @@ Resets).
 - CI: a dry run of `.ci/run` on a fresh clone of 56cb116 with an empty HOME
   passed in 1,814 s (`THREADS=4`, beside other runs). The later commits change
   the model and its tests, docs and records.
+
+### Open
 - Readout inputs (runs/018): setup is missed at the slow corners, -1.662 ns
   at the aged one on 18 endpoints (the readout input registers, the response
   clock gate's enable and two `scan_in` paths) and -1.435 ns at the unaged
