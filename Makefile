@@ -385,6 +385,8 @@ ci: $(BUILD)/views.done
 # Full sign-off: rebuild every stage, run the command, then the project's own scripts
 # The scripts run on with -k after a failure, so that every miss is reported in one pass.
 SIGNOFF_OUT := build/signoff/cir
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run (not in CI, which cannot record).
+SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault scan-report scan-report-fault \
                    scan-shift scan-shift-fault trunk-report trunk-report-fault \
                    transition-report transition-report-fault clock-report clock-report-fault \
@@ -395,7 +397,7 @@ SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault scan-report scan-report
 .PHONY: signoff signoff-scripts
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds
 	status=0; start=$$(date +%s); \
-	signoff run signoff/cir.toml -j 8 --out $(SIGNOFF_OUT) || status=$$?; \
+	signoff run signoff/cir.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	echo "signoff $$(( $$(date +%s) - start )) s" >> $(REPORTS)/stage_times.txt; \
 	start=$$(date +%s); \
 	$(MAKE) -k signoff-scripts || status=1; \

@@ -176,13 +176,13 @@ proc earliest_mean_arrival {clock} {
 }
 
 # Readout port on core_clk
-# An input's latest change counts from the mean clock arrival, its earliest from the clock
-# edge at the block's clock port, so that hold gets no credit for the block's insertion.
+# The ranging engine launches the inputs from the core_clk edge at the block's clock port,
+# so their earliest and latest changes both count from that edge, with no reference pin:
+# setup gets no credit for the block's insertion and hold none either.
 set core_outside [at_mean_arrival core_clk]
-set core_port_edge [expr {-[earliest_mean_arrival core_clk]}]
 set rd_inputs [get_ports {rd_req_valid rd_req_addr* rd_rsp_ready rd_img_release}]
-set_input_delay {*}$core_outside -max 4.74 $rd_inputs
-set_input_delay {*}$core_outside -min $core_port_edge $rd_inputs
+set_input_delay -clock core_clk -max 4.74 $rd_inputs
+set_input_delay -clock core_clk -min 0.0 $rd_inputs
 
 # Add the mean core_clk insertion to the readout output budget, the largest over the loaded
 # corners, so that the outputs get no credit for it. The ranging engine's clock is not known
@@ -197,10 +197,13 @@ set_output_delay {*}$core_outside -max [expr {4.74 + $readout_insertion}] $rd_ou
 set_output_delay {*}$core_outside -min 0.0 $rd_outputs
 
 # Scan ports on core_clk, which carry no functional data
+# An input's latest change counts from the mean clock arrival, as sign-off's default port
+# budget of 40% of the period does, and its earliest from the clock edge at the block's
+# clock port, so that hold gets no credit for the block's insertion.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$core_outside -max 2.9144 $scan_inputs
-set_input_delay {*}$core_outside -min $core_port_edge $scan_inputs
+set_input_delay {*}$core_outside -min [expr {-[earliest_mean_arrival core_clk]}] $scan_inputs
 set_output_delay {*}$core_outside -max 2.9144 $scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 

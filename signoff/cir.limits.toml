@@ -51,12 +51,15 @@ modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
 
-# readout port, fixed by the ranging engine
+# readout port, fixed by the ranging engine. Both ways its delays count from the core_clk edge at
+# the block's pin, the engine's own edge: the outputs take no credit for the block's clock
+# insertion, and the inputs' earliest and latest changes count from the same edge.
 [[timing.port]]
 name = "rd_*"
 modes = ["func"]
 input_ns = [0.0, 4.74]
 output_ns = [0.0, 4.74]
+against = "pin"
 load_ff = 20
 
 # sample input from the adjacent AFE deserializer
