@@ -91,7 +91,7 @@ export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # A third round mends what the second left on its own extraction: in runs/016 E2 a slew
 # buffer that legalization had placed 95 um from its driver left 1.09 ns, and six endpoints
 # missed setup by up to 0.02 ns.
-export FINISH_FROM ?= 6_3_eco
+export FINISH_FROM ?= 6_4_ports
 # Bound on the routed ECO's detailed-route iterations (flow/eco.tcl)
 export ECO_ROUTE_ITERATIONS ?= 40
 # Delay cell ahead of an output buffer where the ECO's hold repair leaves an output port
@@ -300,6 +300,15 @@ $(BUILD)/6_3_eco.odb: $(call hash,$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco.spef $(F
                         flow/corners.tcl flow/eco.tcl) \
                       $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
 	$(call timed,eco_3,ECO_FROM=6_2_eco ECO_TO=6_3_eco ECO_ESTIMATE=0 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_3_eco.log)
+
+$(BUILD)/6_3_eco.spef: $(call hash,$(BUILD)/6_3_eco.odb flow/extract.tcl) $(HASH)/backend_settings.sha
+	$(call timed,extract_eco_3,EXTRACT_FROM=6_3_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_3_extract.log)
+
+# Delay cells at the input paths that the rounds left short of hold
+$(BUILD)/6_4_ports.odb: $(call hash,$(BUILD)/6_3_eco.odb $(BUILD)/6_3_eco.spef $(FUNC_SDC) flow/common.tcl \
+                          flow/corners.tcl flow/eco_ports.tcl) \
+                        $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
+	$(call timed,eco_ports,PORT_ECO_FROM=6_3_eco PORT_ECO_TO=6_4_ports $(OPENROAD) flow/eco_ports.tcl 2>&1 | tee $(LOGS)/6_4_ports.log)
 
 .PHONY: eco
 eco: $(BUILD)/$(FINISH_FROM).odb
