@@ -85,15 +85,19 @@ tester clock, in phase.
 Each port delay counts from one of two points, as the table below gives:
 the clock edge at the block's clock port, or the mean arrival of that clock
 at the registers of its domain. Every minimum delay is 0.0 ns. Hold at the
-inputs therefore takes no credit for the block's clock insertion, and the
-readout outputs take none against the ranging engine's 4.74 ns.
+inputs therefore takes no credit for the block's clock insertion. The
+readout port's delays count from the ranging engine's own edge, the
+``core_clk`` edge at the block's port, so they take none against its
+4.74 ns either way.
 
 .. list-table::
    :header-rows: 1
 
    * - Port delay
      - Counts from
-   * - Input, maximum
+   * - Readout input, maximum
+     - Clock edge at the block's ``core_clk`` port
+   * - Other inputs, maximum
      - Mean clock arrival at the registers
    * - Input, minimum
      - Clock edge at the block's clock port
@@ -108,8 +112,8 @@ Clock insertion as built
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Late arrival of the rising edge at the sinks, in ns, from ``make
-clock-report`` on the final database of runs/018 (commit 1f7740e for the
-report, layout of fc6e261; not signed off).
+clock-report`` on the final database of runs/019 (layout of 19a6ae0, report
+by ``make signoff`` at e62d6f5; signed off).
 
 .. list-table::
    :header-rows: 1
@@ -119,31 +123,33 @@ report, layout of fc6e261; not signed off).
      - Unaged slow
      - Fast
    * - ``core_clk``, 7,164 registers
-     - 1.072, 1.792, 2.146
-     - 1.002, 1.674, 2.006
-     - 0.454, 0.759, 0.934
+     - 1.071, 1.799, 2.595
+     - 1.001, 1.680, 2.431
+     - 0.454, 0.763, 1.116
    * - ``core_clk``, 16 SRAM clock pins
-     - 0.898, 1.103, 1.448
-     - 0.839, 1.031, 1.357
-     - 0.372, 0.478, 0.656
+     - 0.892, 1.092, 1.406
+     - 0.833, 1.021, 1.315
+     - 0.370, 0.469, 0.618
    * - ``core_clk``, readout branch, 50 port registers
-     - 1.072, 1.443, 1.638
-     - 1.002, 1.348, 1.534
-     - 0.454, 0.593, 0.690
+     - 1.071, 1.440, 1.596
+     - 1.001, 1.345, 1.493
+     - 0.454, 0.592, 0.669
    * - ``adc_clk``, 345 registers
      - 0.713, 0.738, 0.761
-     - 0.665, 0.688, 0.711
-     - 0.291, 0.303, 0.314
+     - 0.665, 0.689, 0.711
+     - 0.291, 0.303, 0.315
    * - ``reg_clk``, 83 registers
-     - 0.518, 0.528, 0.536
-     - 0.482, 0.491, 0.500
-     - 0.206, 0.213, 0.219
+     - 0.518, 0.527, 0.533
+     - 0.482, 0.491, 0.497
+     - 0.206, 0.213, 0.217
 
 The readout branch is planned at 1.5 ns at the aged slow corner
 (*Lakeside-CIR plan*, section Readout clock branch). As built its registers
-arrive 0.35 ns before the ``core_clk`` register mean, and the readout outputs
-meet their budget in runs/018. The readout inputs do not meet setup and hold
-together in that run (runs/018, section Readout inputs).
+arrive 0.36 ns before the ``core_clk`` register mean. In runs/019 the
+readout outputs and inputs meet their budgets at every corner, with both
+counted from the ``core_clk`` edge at the block's port: the inputs have
++0.176 ns of setup at the aged slow corner and at least +0.388 ns of hold
+at the fast corner (sign-off).
 
 Resets
 ------
@@ -399,8 +405,9 @@ written out by ``write_sdc``. Every value is a number, and no procedure is
 needed to read them. A delay that counts from the mean clock arrival (see
 Clocks) has a reference pin, the register clock pin nearest that arrival.
 A minimum input delay is set against the same pin at minus the mean arrival,
-so that it counts from the clock port. The maximum delay of the readout
-outputs is 4.74 ns plus the largest mean ``core_clk`` insertion over the
+so that it counts from the clock port. The readout inputs' delays have no
+reference pin and count from the ``core_clk`` port. The maximum delay of the
+readout outputs is 4.74 ns plus the largest mean ``core_clk`` insertion over the
 corners, set against the mean arrival, so that it also counts from the
 ``core_clk`` port. The plain constraints are read at the aged slow corner
 alone, so these figures hold that corner's insertion. Where you time the

@@ -685,7 +685,7 @@ Port budgets
      - 7.2859 - 0.2186 - 4.74, from the ``core_clk`` port
      - 2.327 ns
    * - Readout input
-     - 7.2859 - 0.2186 - 4.74
+     - 7.2859 - 0.2186 - 4.74, from the ``core_clk`` port
      - 2.327 ns
    * - Sample input
      - 8.0128 - 0.2404 - 0.45 x 8.0128
@@ -694,9 +694,11 @@ Port budgets
      - 26.0416 - 0.7813 - 0.40 x 26.0416
      - 14.84 ns
 
-The readout output budget assumes nothing about the ranging engine's clock
-arrival. It counts from the ``core_clk`` port, so the insertion delay of the
-``rd_`` output registers' branch is spent from the 2.327 ns.
+The readout budgets assume nothing about the ranging engine's clock
+arrival. Both count from the ``core_clk`` port, so the insertion delay of the
+``rd_`` output registers' branch is spent from the outputs' 2.327 ns, and
+that of the input registers' branch is added to the inputs' 2.327 ns for
+setup and taken from it for hold.
 
 SRAM read and hold
 ~~~~~~~~~~~~~~~~~~
@@ -759,9 +761,10 @@ Readout clock branch
 ~~~~~~~~~~~~~~~~~~~~
 
 The readout outputs count the clock's insertion against their budget,
-because the ranging engine's clock is not known to arrive later than the
-``core_clk`` port. The inputs get the mean register arrival M as credit for
-setup but not for hold (*Lakeside-CIR integration notes*, section Clocks). The
+because the ranging engine's clock is the ``core_clk`` edge at the block's
+port. The inputs count both their earliest and their latest change from that
+edge, so a port register's insertion L is credit for setup and a cost for
+hold (*Lakeside-CIR integration notes*, section Clocks). The
 port registers stand beside their pins at the east edge, so each path inside
 the block is short, and the response registers both launch ``rd_rsp_data``
 and take ``rd_rsp_ready``. ``rd_rsp_ready`` cannot be registered first,
@@ -808,12 +811,18 @@ the mean arrival. The port registers therefore take a branch of their own
 whose mean insertion at the register pins is 1.5 ns at the aged slow corner
 (``READOUT_CLOCK_INSERTION_NS``), which leaves about 0.26 ns on the outputs
 and keeps the registers together rather than spread over the tree's 1.7 to
-2.4 ns. No L meets the inputs' hold, which counts from the ``core_clk`` port,
-together with their setup, which counts from the mean arrival M: the data is
-stable at a port register for at most 7.2859 - 0.2186 - 4.74 - M, about
-0.3 ns at the aged slow corner, and a data path that is longer than L at the
-fast corner is longer than L by more than that at the slow one (runs/018,
-section Readout inputs). The branch is built after the tree: a
+2.4 ns. The input figures in the table above count the engine's latest
+change from the mean arrival M, as the constraints of runs/006 did; from the
+``core_clk`` port, as now, each input has M more. A readout input's data path
+D must be shorter than 7.2859 - 0.2186 - 4.74 + L less the register's setup
+at the aged slow corner, about 3.8 ns less setup at L = 1.5 ns, and longer
+than L plus the hold uncertainty and the register's hold at the fast corner,
+where L is 0.45 to 0.67 ns (runs/019). The delay cells that give the fast
+corner's hold take about three times as long at the slow corner, about
+2.5 ns on a readout input (runs/018, section Readout inputs), which fits the
+window. In runs/019 the readout inputs have +0.176 ns of setup at the aged
+slow corner (``rd_img_release``) and at least +0.388 ns of hold at the fast
+one (sign-off). The branch is built after the tree: a
 repeater every 250 um from the ``core_clk`` tree buffer whose arrival fits, a
 root buffer beside the registers, leaf buffers of at most eight registers,
 and delay buffers at the root until the registers' mean is within half a
