@@ -11,64 +11,73 @@ AEC-Q100 grade 2.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the final database of runs/018: two columns of four SRAMs with
+The picture shows the final database of runs/019: two columns of four SRAMs with
 the logic between and beside them. Global placement is seeded with each lane's
 logic in a band at its macros' pin edges (flow/lanes.py) and may move it
 out. doc/images/placed.png shows the placement alone.
 
 ## Status
 
-Release 1.0 is commit 91dad9e. The block is **not signed
-off**: the release run, a clean-checkout `make signoff` of that commit
+The block at e62d6f5 is **signed off**: SIGNOFF PASS on runs/019 (below).
+
+Release 1.0 is commit 91dad9e, and that release is not signed off: its
+release run, a clean-checkout `make signoff` of that commit
 (runs/010-release-1.0.rst), ends in SIGNOFF FAIL with setup missed by
 1.78 ns at the aged slow corner. It is released from that routed database
 after three routed attempts (runs/005, runs/007 with runs/008, runs/010),
 with the best figure of that run and its cause in runs/010.
 
-The latest layout is runs/018, of the read pause, reset and input hold
-repairs (75da5ff): a fresh clone with an empty `build/`, `make
-build/cir/final.gds` at fc6e261 (`THREADS=8`), the project scripts by `make
-signoff` at 1f7740e in that build, and the sign-off command run whole at
-6dcda65 on the same database (`signoff run ... --record`), whose SDC sets the
-minimum input delays against the reference pin. The stages were not rebuilt
-with that SDC, so it is not one clean run of one commit
-(runs/018-pause-reset-and-input-hold-repairs.rst).
+The latest layout is runs/019, with the readout inputs' latest and earliest
+change both counted from the `core_clk` edge at the block's port (9af0a48), as
+the specification's Targets and Risks give the ranging engine's clock: a fresh
+clone with an empty `build/`, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+at 19a6ae0, which built every stage to GDS; its sign-off run was stopped when
+the slack check had passed every timing item and failed only the two pending
+rows of the readout inputs' setup, which then had nothing under them. Those
+rows were removed (e62d6f5) and `make signoff` was run again in the same
+build: it rebuilt no stage, since no stage's input changed in content, and ran
+the sign-off command whole and every project script
+(runs/019-readout-inputs-from-the-port.rst). The layout is of 19a6ae0, the
+sign-off and the scripts of e62d6f5, which differs only in signoff/pending.
 
-Its verdict is SIGNOFF OPEN (27 passed, slack open). The one failing check is slack, under its
-two pending rows: the readout inputs, and two `scan_in` paths, miss setup at
-the two slow corners (-1.662 ns aged, -1.435 ns unaged, 18 and 16
-endpoints), and hold is met at
-every corner with each input's earliest change counted from its clock port.
-The specification counts the ranging engine's latest change from the mean
-clock arrival, which leaves a port register about 0.3 ns at the aged slow
-corner for setup and hold together, so no layout meets both (runs/018,
-section Readout inputs). Every other check of the command passes, clock slew
-included. Of the project scripts, only the trunk report fails (1,363.5 um off
-layer in 144 nets).
+Its verdict is **SIGNOFF PASS** (28 passed; not applicable: lock, frozen,
+rebuilt, levels, faults, record). Setup is met at every corner in both modes
+(worst +0.046 ns, the `rd_img_done` output, at the aged slow corner; the
+readout inputs +0.176 ns, `rd_img_release`), hold at every corner with each
+input's earliest change from its clock port (+0.056 ns, the `rd_img_sel`
+output; readout inputs at least +0.388 ns), and sign-off's sdc check passes
+the readout budgets against the `core_clk` edge at the port (24 of 24). The
+lock is not compared in the clone, which has no locked limits beside it;
+`signoff run signoff/cir.toml --only lock` in the working checkout at
+e62d6f5 passed (2 of 2). Of the project scripts, only the trunk report fails
+(1,265.5 um off layer in 146 nets), which stays open under its own pending
+row.
 
-The figures in the table are from runs/018 unless another run is named.
+The figures in the table are from runs/019 (sign-off and scripts at e62d6f5,
+layout of 19a6ae0) unless another run is named.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| sustained sample rate, `bench_msps` >= 998.4 | 998.4 | signoff, runs/018, 6dcda65 |
-| 64-lag window while accumulating, `bench_window_cycles` <= 1500 | 712 | signoff, runs/018, 6dcda65 |
-| coverage, 90 % of lines and branches | passes | signoff, runs/018, 6dcda65 |
-| mutants | bars met; survivors: `s4_valid` and `s2_ref_load` reset removal (unobservable, see Open) | signoff, runs/018, 6dcda65 |
-| setup slack, aged slow corner | readout and scan inputs -1.662 ns (18 endpoints, open); the paths between registers and the outputs are met | signoff, runs/018, 6dcda65 |
-| readout outputs, no credit for clock latency | setup and hold met | signoff, runs/018, 6dcda65 |
-| hold, both modes, all corners, inputs from the clock port | met (0.041 ns) | signoff, runs/018, 6dcda65 |
-| data slew, capacitance, fanout | met | signoff, runs/018, 6dcda65 |
-| clock slew and clock skew at port registers | met | signoff, runs/018, 6dcda65 |
-| clock domain crossings | pass | signoff, runs/018, 6dcda65 |
-| DRC, LVS, routing, parasitics, antenna, IR, power | pass: DRC (0 violations, 2,464 s), LVS, routing, parasitics, antenna, IR (0.12 %), power 128.65 mW on the workload | signoff, runs/018, 6dcda65 |
-| scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, shift run of every chain passes | scan report, runs/018 |
-| carrier loop within six cycles | 6 (`make loop-cycles`) | runs/018 |
-| trunk on Metal4 and Metal5 at double width | 1,363.5 um off layer in 144 nets (open) | trunk report, runs/018 |
-| transitions, data 0.6 ns and clock 0.3 ns | met: data 0.497 ns, clock 0.228 ns at the aged slow corner | transition report, runs/018 |
-| four-state, final netlist | passes on RTL and final netlist | fourstate, runs/018 |
-| sample-side reset in traffic, gates with cell delays | passes at the fast and slow corners (1,419 resets) | reset-assert, runs/018 |
-| read pause (white-box assertion) | passes in all 12 bench runs | bench-white-box, runs/018 |
-| hand-off models against flat timing | every view reads back (built with the SDC of 1f7740e) | handoff-check, runs/018 |
+| sustained sample rate, `bench_msps` >= 998.4 | 998.4 | signoff, runs/019, e62d6f5 |
+| 64-lag window while accumulating, `bench_window_cycles` <= 1500 | 712 | signoff, runs/019, e62d6f5 |
+| coverage, 90 % of lines and branches | 99.4 % (332 of 334) | signoff, runs/019, e62d6f5 |
+| mutants | 29 of 30 and 19 of 20 caught (bars 85 % and 70 %); survivors: `s4_valid` and `s2_ref_load` reset removal (unobservable, see Open) | signoff, runs/019, e62d6f5 |
+| setup slack, every corner, both modes | met: +0.046 ns (`rd_img_done` output, aged slow); between registers +0.095 ns | signoff, runs/019, e62d6f5 |
+| readout inputs, 4.74 ns latest and 0.0 ns earliest from the `core_clk` port | met: setup +0.176 ns (`rd_img_release`, aged slow), hold at least +0.388 ns (fast) | signoff, runs/019, e62d6f5 |
+| readout outputs, no credit for clock latency | met: setup +0.046 ns, hold +0.056 ns | signoff, runs/019, e62d6f5 |
+| hold, both modes, all corners, inputs from the clock port | met (+0.056 ns) | signoff, runs/019, e62d6f5 |
+| data slew, capacitance, fanout | met | signoff, runs/019, e62d6f5 |
+| clock slew and clock skew at port registers | met: slew 104.45 ps at typical (at most 150) | signoff, runs/019, e62d6f5 |
+| clock domain crossings | pass | signoff, runs/019, e62d6f5 |
+| DRC, LVS, routing, parasitics, antenna, IR, power | pass: DRC (0 violations, 3,123 s), LVS, routing, parasitics, antenna, IR (0.12 %), power 128.63 mW on the workload | signoff, runs/019, e62d6f5 |
+| scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, shift run of every chain passes | scan report, runs/019 |
+| carrier loop within six cycles | 6 (`make loop-cycles`) | runs/019 |
+| trunk on Metal4 and Metal5 at double width | 1,265.5 um off layer in 146 nets (open) | trunk report, runs/019 |
+| transitions, data 0.6 ns and clock 0.3 ns | met: data 0.496 ns, clock 0.252 ns at the aged slow corner | transition report, runs/019 |
+| four-state, final netlist | passes on RTL and final netlist | fourstate, runs/019 |
+| sample-side reset in traffic, gates with cell delays | passes at the fast and slow corners (1,419 resets) | reset-assert, runs/019 |
+| read pause (white-box assertion) | passes in all 12 bench runs | bench-white-box, runs/019 |
+| hand-off models against flat timing | every view reads back, within 1.4 ps of flat timing | handoff-check, runs/019 |
 
 ### RTL freeze
 
@@ -162,46 +171,35 @@ Resets).
   resets, no flop's D inside its window, every word delivered as the
   interface says); with the old synchronizer it fails on `write_binary`, the
   entries' gap flag and the counts.
-- Clock slew at typical and every transition: met in runs/018 (clock slew
-  check of the command; transition report: data 0.497 ns, clock 0.228 ns),
+- Clock slew at typical and every transition: met in runs/018 and runs/019
+  (clock slew check of the command, 104.45 ps at typical in runs/019;
+  transition report there: data 0.496 ns, clock 0.252 ns),
   after the placement stage stopped legalizing against the channels' partial
   blockages (27bd038).
 - Tree stage: `repair_design` crashed (signal 11) in the session that built
   the trees; the repair now runs in a session of its own (fc6e261) and ran
-  cleanly in runs/018.
-- CI: a dry run of `.ci/run` on a fresh clone of 56cb116 with an empty HOME
-  passed in 1,814 s (`THREADS=4`, beside other runs). The later commits change
-  the model and its tests, docs and records.
+  cleanly in runs/018 and runs/019.
+- Readout inputs: their latest change (4.74 ns) and earliest (0.0 ns) both
+  count from the `core_clk` edge at the block's port, in constraints/func.sdc
+  with no reference pin (9af0a48), so every stage's hold repair and timing
+  see them as sign-off does. Met in runs/019 at every corner: setup
+  +0.176 ns at the aged slow corner (runs/018: -1.662 ns with the latest
+  change from the mean arrival), hold at least +0.388 ns at the fast one;
+  the scan inputs' functional setup at least +0.207 ns.
+- Sign-off: SIGNOFF PASS on runs/019 (layout of 19a6ae0 from an empty
+  build, sign-off of e62d6f5 in the same build with no stage rebuilt).
+- CI: a dry run of `.ci/run` on a fresh clone of e62d6f5 with an empty HOME
+  passed in 2,340 s (`THREADS=4`, beside the sign-off run). The later
+  commits change docs and run records.
 
 ### Open
-- Readout inputs (runs/018): setup is missed at the slow corners, -1.662 ns
-  at the aged one on 18 endpoints (the readout input registers, the response
-  clock gate's enable and two `scan_in` paths) and -1.435 ns at the unaged
-  one, with hold met at every corner from the clock port. The
-  specification's readout input budget counts the engine's latest change
-  (4.74 ns) from the mean `core_clk` arrival M and the earliest from the port,
-  so the data can be stable at a port register for at most 7.2859 - 0.2186 -
-  4.74 - M, about 0.3 ns at the aged slow corner. A data path long enough for
-  hold at the fast corner is then too long for setup at the slow one, for any
-  branch insertion (runs/018, section Readout inputs; doc/plan.rst, Readout
-  clock branch). The flow of runs/018 placed the hold cells while an SDC
-  fault of 75da5ff timed the inputs' latest change from the port too. With
-  6dcda65's SDC (trial T1, to global route) the functional hold repair leaves
-  their hold unmet (-0.21 ns at fast) and the shift-mode hold stage, which
-  counts the minimum from the port too and sees no functional setup, puts
-  the delay cells back (functional setup -2.11 ns on the placement
-  estimate). The item stays in signoff/pending as a miss of the budgets.
-- runs/018 is not one clean run: the layout is of fc6e261, the scripts of
-  1f7740e and the sign-off command of 6dcda65, whose SDC changes only the
-  minimum input delays. A clean `make signoff` of the closing commit was not
-  run.
-- Trunk: 1,363.5 um off Metal4 and Metal5 in 144 nets (runs/018; runs/017:
-  2,893.6 um in 189 nets): 766.7 um pin escapes, 389.9 um local connections,
-  206.9 um jogs. Read on runs/015: every ECO round reroutes all trunk nets
+- Trunk: 1,265.5 um off Metal4 and Metal5 in 146 nets (runs/019; runs/018:
+  1,363.5 um in 144 nets): 775.0 um pin escapes, 344.1 um local connections,
+  146.3 um jogs. Read on runs/015: every ECO round reroutes all trunk nets
   whole, an incremental global route put one trunk net's guide on Metal3,
   trunks crowd the Metal4 columns at macro edges, and pin escapes step round
   the grid's via stacks. None of the proposed fixes has been run through
-  sign-off (runs/016, section Trunk wire).
+  sign-off (runs/016, section Trunk wire). The item stays in signoff/pending.
 - Rebuffer chains: setup repair no longer uses the rebuffer move after the
   clock tree (`repair_setup`), and no chain of three formed in runs/015,
   runs/016 or runs/017 (placement, tree and global route stages' counts).
@@ -211,12 +209,21 @@ Resets).
 - The routed ECO's own setup figure is optimistic: its moves make nets that it
   reads without wire. It judges the nets it changed on the placement estimate
   for slew only.
-- Readout branch: the clock report of runs/018 gives the branch's 50
-  registers a mean late arrival of 1.443 ns at the aged slow corner, against
-  the plan's 1.5 ns, spread from 1.072 to 1.638 ns; the tree stage read
-  1.780 ns on the placement estimate. The outputs meet their budget.
-- The ECO's useful skew can take a readout input register (runs/018:
-  `u_control.release_seen`, 0.339 ns later), which costs that input's hold.
+- Readout branch: the clock report of runs/019 gives the branch's 50
+  registers a mean late arrival of 1.440 ns at the aged slow corner, against
+  the plan's 1.5 ns, spread from 1.071 to 1.596 ns; the tree stage read
+  1.780 ns on the placement estimate. The outputs and inputs meet their
+  budgets.
+- The ECO's useful skew can take a readout input register (runs/019:
+  `u_control.release_seen`, 0.341 ns later), which costs that input's hold;
+  sign-off reads the readout inputs' hold at the fast corner as at least
+  +0.388 ns in that run.
+- The flow's stage summaries after routing, on the placement estimate, read
+  setup -0.265 ns at readout outputs and hold -0.152 ns at `scan_in[7]`,
+  where sign-off on the extracted parasitics reads both as met (runs/019).
+  The port hold stage (flow/eco_ports.tcl, 19a6ae0), which reads the
+  extracted parasitics, found no input short of hold and added no cell in
+  runs/019; it stays in the flow as its last ECO stage.
 - Mutants `s4_valid` and `s2_ref_load` reset removal survive: each register
   reloads every cycle from a reset register while the clock runs in reset, so
   no legal test shows them.
@@ -243,7 +250,7 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 |---|---|
 | `make place` | derives the aged views, synthesizes and places into build/cir/ |
 | `make finish gds` | continues through clock trees, routing and fill to build/cir/final.odb, .def, .v, .spef and final.gds |
-| `make eco` | repairs slew, setup and hold on the routed database in three rounds: on its extracted parasitics and the placement estimate, then twice on the parasitics extracted after the round before, with useful skew first; each round buffers the nets still near the slew limit |
+| `make eco` | repairs slew, setup and hold on the routed database in three rounds: on its extracted parasitics and the placement estimate, then twice on the parasitics extracted after the round before, with useful skew first; each round buffers the nets still near the slew limit; then gives each input path still short of hold delay cells at its endpoint where its setup allows (flow/eco_ports.tcl) |
 | `make signoff` | rebuilds everything, runs `signoff run signoff/cir.toml` and then every project script (`make -k`) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan-report scan-shift` | traces the eight chains and flushes a pattern through each in `shift` |
