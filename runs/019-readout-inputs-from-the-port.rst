@@ -102,6 +102,18 @@ The ECO rounds each left ``rd_img_sel`` with 0.05 ns of hold in the flow's
 view (``setup too small for a delay cell``); sign-off reads that output's
 hold as +0.056 ns at the fast corner.
 
+Port hold stage
+---------------
+
+flow/eco_ports.tcl was run, before this layout, once on a small routed test
+design outside the repository (three registers fed from input ports with
+minimum input delays of -0.25 and -0.1 ns, the kit's views, the same
+extraction): it decided 16 delay cells from the extracted parasitics
+(hold -0.229 to -0.079 ns), legalized and routed them with 0 markers, and
+the test design's hold at the fast corner, extracted again, was +0.02 ns. In
+this layout it read hold +0.06 ns and setup +0.05 ns on the flow's three
+corners and added no cell.
+
 Readout inputs
 --------------
 
