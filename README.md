@@ -188,9 +188,10 @@ Resets).
   the scan inputs' functional setup at least +0.207 ns.
 - Sign-off: SIGNOFF PASS on runs/019 (layout of 19a6ae0 from an empty
   build, sign-off of e62d6f5 in the same build with no stage rebuilt).
-- CI: a dry run of `.ci/run` on a fresh clone of e62d6f5 with an empty HOME
-  passed in 2,340 s (`THREADS=4`, beside the sign-off run). The later
-  commits change docs and run records.
+- CI: a dry run of `.ci/run` on a fresh clone of d4c7873 with an empty HOME
+  passed in 2,089 s (`THREADS=8`); one of e62d6f5 passed in 2,340 s
+  (`THREADS=4`, beside the sign-off run). The later commits change run
+  records and this README.
 
 ### Open
 - Trunk: 1,265.5 um off Metal4 and Metal5 in 146 nets (runs/019; runs/018:
