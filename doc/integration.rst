@@ -113,7 +113,7 @@ Clock insertion as built
 
 Late arrival of the rising edge at the sinks, in ns, from ``make
 clock-report`` on the final database of runs/019 (layout of 19a6ae0, report
-by ``make signoff`` at e62d6f5; signed off).
+by ``make signoff`` at e62d6f5; SIGNOFF PASS).
 
 .. list-table::
    :header-rows: 1
@@ -388,13 +388,13 @@ constraints. Apply your derates and uncertainty to the block at the chip level.
 and uncertainty add at each corner. ``VDD`` and ``VSS`` appear in the models as
 inputs without timing, as the tool writes them.
 
-The platform's extraction rules hold one corner, nominal RC. The block is
-signed off with the extracted capacitance scaled by 1.12 at the slow corners
-and by 0.88 at the fast corner, so ``cir_max.spef`` and ``cir_min.spef`` carry
-those factors in their unit line, and each model is made with its corner's
-SPEF: the aged and unaged slow models with ``cir_max.spef``, the typical model
-with ``cir.spef`` and the fast model with ``cir_min.spef``. The plain
-constraints are written at the aged slow corner on ``cir_max.spef``.
+The platform's extraction rules hold one corner, nominal RC. The sign-off
+command times the block with the extracted capacitance scaled by 1.12 at the
+slow corners and by 0.88 at the fast corner, so ``cir_max.spef`` and
+``cir_min.spef`` carry those factors in their unit line, and each model is made
+with its corner's SPEF: the aged and unaged slow models with ``cir_max.spef``,
+the typical model with ``cir.spef`` and the fast model with ``cir_min.spef``.
+The plain constraints are written at the aged slow corner on ``cir_max.spef``.
 
 Constraints
 ~~~~~~~~~~~

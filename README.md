@@ -6,7 +6,7 @@ correlates them in eight lanes against a 127-position ternary preamble code,
 removes the carrier offset with a second-order loop, and accumulates two
 1016-lag images in eight two-port SRAM banks, one of which the ranging engine
 reads while the other accumulates. It is built flat as one level, `cir`, in
-IHP SG13G2 at a 137.25 MHz core clock and is signed off on views aged for
+IHP SG13G2 at a 137.25 MHz core clock, laid out and timed on views aged for
 AEC-Q100 grade 2.
 
 ![Routed layout](doc/images/routed.png)
@@ -18,7 +18,9 @@ out. doc/images/placed.png shows the placement alone.
 
 ## Status
 
-The block at e62d6f5 is **signed off**: SIGNOFF PASS on runs/019 (below).
+The block is **not signed off**. runs/019 gives SIGNOFF PASS (below), but
+the trunk report, one of the project scripts, fails: 1,265.5 um of trunk wire
+off Metal4 and Metal5 in 146 nets (Open).
 
 Release 1.0 is commit 91dad9e, and that release is not signed off: its
 release run, a clean-checkout `make signoff` of that commit
@@ -186,8 +188,9 @@ Resets).
   +0.176 ns at the aged slow corner (runs/018: -1.662 ns with the latest
   change from the mean arrival), hold at least +0.388 ns at the fast one;
   the scan inputs' functional setup at least +0.207 ns.
-- Sign-off: SIGNOFF PASS on runs/019 (layout of 19a6ae0 from an empty
-  build, sign-off of e62d6f5 in the same build with no stage rebuilt).
+- SIGNOFF PASS of the sign-off command on runs/019 (layout of 19a6ae0 from
+  an empty build, sign-off of e62d6f5 in the same build with no stage
+  rebuilt). The block is not signed off while the trunk report fails (Open).
 - CI: a dry run of `.ci/run` on a fresh clone of d4c7873 with an empty HOME
   passed in 2,089 s (`THREADS=8`); one of e62d6f5 passed in 2,340 s
   (`THREADS=4`, beside the sign-off run). The later commits change run
@@ -241,7 +244,8 @@ Resets).
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the project's
-sign-off; only SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang,
+sign-off; the block is signed off when one `make signoff` gives SIGNOFF PASS
+and every project script passes), OpenROAD, Yosys with read_slang,
 Verilator, Icarus Verilog, KLayout, Python 3 with NumPy and pytest, and the IHP
 SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
