@@ -23,14 +23,13 @@ set trunk_to $::env(TRUNK_TO)
 read_db [stage_db $trunk_from]
 set block [ord::get_db_block]
 
-# Wire signature of each signal net, to count what the passes change
+# Wire signature of each signal net (entries and shapes), to count what the passes change
 proc wire_signature {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return none
   }
-  set box [$wire getBBox]
-  return "[$wire length] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  return "[$wire length] [$wire count]"
 }
 set trunk_nets {}
 set before [dict create]
