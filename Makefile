@@ -91,8 +91,9 @@ export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # A third round mends what the second left on its own extraction: in runs/016 E2 a slew
 # buffer that legalization had placed 95 um from its driver left 1.09 ns, and six endpoints
 # missed setup by up to 0.02 ns.
-# The trunk stage (flow/trunk_route.tcl) routes the clock trunks again after the port hold stage.
-export FINISH_FROM ?= 6_5_trunks
+# The trunk stage (6_5_trunks, flow/trunk_route.tcl) is a trial outside the default flow: its
+# routing did not converge in runs/020.
+export FINISH_FROM ?= 6_4_ports
 # Bound on the routed ECO's detailed-route iterations (flow/eco.tcl)
 export ECO_ROUTE_ITERATIONS ?= 40
 # Delay cell ahead of an output buffer where the ECO's hold repair leaves an output port
@@ -311,7 +312,8 @@ $(BUILD)/6_4_ports.odb: $(call hash,$(BUILD)/6_3_eco.odb $(BUILD)/6_3_eco.spef $
                         $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
 	$(call timed,eco_ports,PORT_ECO_FROM=6_3_eco PORT_ECO_TO=6_4_ports $(OPENROAD) flow/eco_ports.tcl 2>&1 | tee $(LOGS)/6_4_ports.log)
 
-# Clock trunks routed again with via stacks down to their pins
+# Clock trunks routed again with via stacks down to their pins (trial, runs/020; make eco
+# FINISH_FROM=6_5_trunks)
 $(BUILD)/6_5_trunks.odb: $(call hash,$(BUILD)/6_4_ports.odb flow/common.tcl flow/trunk_route.tcl) \
                          $(HASH)/settings.sha $(HASH)/backend_settings.sha
 	$(call timed,trunk_route,TRUNK_FROM=6_4_ports TRUNK_TO=6_5_trunks $(OPENROAD) flow/trunk_route.tcl 2>&1 | tee $(LOGS)/6_5_trunks.log)

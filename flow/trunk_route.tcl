@@ -1,19 +1,27 @@
 # Clock trunks routed again with via stacks down to their pins
-# The last routed stage, after the port hold stage. Every ECO round reroutes the trunk nets
-# whole among the kept signal wires, and the router then reaches a trunk net's pins on
-# Metal2 and Metal3 wherever that is cheaper than a via stack from Metal4: runs/019's
+# A trial stage after the port hold stage, outside the default flow (FINISH_FROM is
+# 6_4_ports; make eco FINISH_FROM=6_5_trunks runs it). Every ECO round reroutes the trunk
+# nets whole among the kept signal wires, and the router then reaches a trunk net's pins
+# on Metal2 and Metal3 wherever that is cheaper than a via stack from Metal4: runs/019's
 # trunk report found 1,265.5 um off Metal4 and Metal5 in 146 nets (pin escapes, two pins
 # joined below Metal4, and jogs). Here each trunk net's wire is taken off and routed again
 # in two passes:
 # - pass 1 with Metal4 as the lowest routing layer, so the router may only drop from the
 #   trunk layers to a pin by vias. It runs first_pass_iterations passes: a trial on
 #   runs/019's routed database (6 threads) came down from 1,049 to 38 markers in five
-#   passes and then spent over 20 minutes in a single pass at 30.
-# - pass 2 on the usual layers, which clears the markers that pass 1 left. Where it
-#   reroutes a trunk net there, the net may again reach its pins below Metal4.
+#   passes and to 30 in nine, then stalled for over 20 minutes in the tenth.
+# - pass 2 on the usual layers, to clear the markers that pass 1 left. Where it reroutes a
+#   trunk net there, the net may again reach its pins below Metal4.
 # Signal nets that the router rips up in pass 1 are routed again on Metal4 and Metal5 too.
 # The stage counts the signal nets whose wire changed, and the antenna rounds follow as
 # in the ECO.
+#
+# Result (runs/020, on runs/019's 6_4_ports database, 8 threads): pass 1 left 38 markers,
+# shorts and spacing on Metal3 and Metal4 between trunk nets and leaf clock nets, trunk or
+# leaf nets and signal nets, and pairs of signal nets of which pass 1 had rerouted at least
+# one. Pass 2 read 76 and came down only to 69 in five passes, so the run was stopped and
+# the stage left out of the flow.
+
 set first_pass_iterations 4
 
 source flow/common.tcl

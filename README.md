@@ -55,6 +55,12 @@ e62d6f5 passed (2 of 2). Of the project scripts, only the trunk report fails
 (1,265.5 um off layer in 146 nets), which stays open under its own pending
 row.
 
+runs/020 (trial, runs/020-trunk-via-stacks-trial.rst) rerouted the trunk
+nets on runs/019's routed database and reached no database without routing
+markers, so it has no sign-off. The flow still finishes from the port hold
+stage, and its later commits change no stage that the default flow runs
+(the trial stage flow/trunk_route.tcl is outside it).
+
 The figures in the table are from runs/019 (sign-off and scripts at e62d6f5,
 layout of 19a6ae0) unless another run is named.
 
@@ -203,7 +209,14 @@ Resets).
   whole, an incremental global route put one trunk net's guide on Metal3,
   trunks crowd the Metal4 columns at macro edges, and pin escapes step round
   the grid's via stacks. None of the proposed fixes has been run through
-  sign-off (runs/016, section Trunk wire). The item stays in signoff/pending.
+  sign-off (runs/016, section Trunk wire). runs/020 rerouted the trunk nets
+  on runs/019's routed database: on the usual layers the router gives the
+  same wire to the micron; with Metal4 as the lowest layer, so that it drops
+  to the pins only by vias, it stalls at 30 markers, and the trial stage
+  flow/trunk_route.tcl (a second pass on the usual layers) stalled at 69.
+  Holding the leaf clock nets out of the first pass left 11 markers and then
+  crashed the router. The stage is outside the flow. The item stays in
+  signoff/pending.
 - Rebuffer chains: setup repair no longer uses the rebuffer move after the
   clock tree (`repair_setup`), and no chain of three formed in runs/015,
   runs/016 or runs/017 (placement, tree and global route stages' counts).
