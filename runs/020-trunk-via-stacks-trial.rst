@@ -59,6 +59,12 @@ committed flow except T2, which ran the stage committed at c837a2a.
        crashed (signal 11 in ``updateDbAccessPoints``, writing access points
        for the held nets' pins) before the database was written, so there is
        no trunk report of it.
+   * - T4
+     - as T3 without holding the 1,116 nets out: their wires taken off and
+       routed with the trunk nets in pass 1 (Metal4 lowest), 6 threads
+     - 28,556 markers after the first pass (12 min 11 s), shorts and spacing
+       on Metal2 to Metal5 and their vias. Stopped there: routing the leaf
+       clock nets from Metal4 up is far from clean.
 
 Markers left by the first pass
 ------------------------------

@@ -197,10 +197,10 @@ Resets).
 - SIGNOFF PASS of the sign-off command on runs/019 (layout of 19a6ae0 from
   an empty build, sign-off of e62d6f5 in the same build with no stage
   rebuilt). The block is not signed off while the trunk report fails (Open).
-- CI: a dry run of `.ci/run` on a fresh clone of d4c7873 with an empty HOME
-  passed in 2,089 s (`THREADS=8`); one of e62d6f5 passed in 2,340 s
-  (`THREADS=4`, beside the sign-off run). The later commits change run
-  records and this README.
+- CI: a dry run of `.ci/run` on a fresh clone of 352388f with an empty HOME
+  passed in 2,323 s (`THREADS=8`, beside a routing trial of runs/020 at 6
+  threads); earlier, d4c7873 passed in 2,089 s. The later commits change the
+  run record, runs.csv and this README.
 
 ### Open
 - Trunk: 1,265.5 um off Metal4 and Metal5 in 146 nets (runs/019; runs/018:
@@ -215,7 +215,7 @@ Resets).
   to the pins only by vias, it stalls at 30 markers, and the trial stage
   flow/trunk_route.tcl (a second pass on the usual layers) stalled at 69.
   Holding the leaf clock nets out of the first pass left 11 markers and then
-  crashed the router. The stage is outside the flow. The item stays in
+  crashed the router; routing them in it too gave 28,556 markers. The stage is outside the flow. The item stays in
   signoff/pending.
 - Rebuffer chains: setup repair no longer uses the rebuffer move after the
   clock tree (`repair_setup`), and no chain of three formed in runs/015,
