@@ -378,9 +378,10 @@ $(BUILD)/3_place.def: $(BUILD)/3_place.odb
 .PHONY: ci-flow ci ci-function ci-layout
 ci-flow: $(BUILD)/3_1_global.odb check-flow-fault
 
-# The project's test command: sign-off's function checks and the model's tests, beside the
-# flow through global placement and scan stitching with its checks, the floorplan and scan
-# checks on that database, and sign-off's early checks on it
+# The project's test command: sign-off's function checks, the model's tests and the strict
+# antenna check's fault run, beside the flow through global placement and scan stitching
+# with its checks, the floorplan and scan checks on that database, and sign-off's early
+# checks on it
 CI_OUT := build/ci
 CI_DB := $(BUILD)/3_2_stitch.odb
 
@@ -389,6 +390,7 @@ ci-function: $(BUILD)/views.done
 	python3 -m pytest -q tests/test_model.py
 	$(MAKE) code-hold-fault
 	$(MAKE) bench-white-box bench-white-box-fault
+	$(MAKE) antenna-strict-fault
 
 ci-layout:
 	$(MAKE) ci-flow $(CI_DB)
@@ -409,7 +411,8 @@ SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fault scan-report scan-report
                    transition-report transition-report-fault clock-report clock-report-fault \
                    fourstate fourstate-fault reset-assert reset-assert-fault \
                    bench-white-box bench-white-box-fault loop-cycles loop-cycles-fault check-gds-fault \
-                   code-hold-fault handoff handoff-check handoff-check-fault
+                   code-hold-fault handoff handoff-check handoff-check-fault \
+                   antenna-strict antenna-strict-fault
 
 .PHONY: signoff signoff-scripts
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds

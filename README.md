@@ -273,6 +273,7 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan-report scan-shift` | traces the eight chains and flushes a pattern through each in `shift` |
 | `make trunk-report transition-report clock-report` | trunk wire, transitions, insertion and skew on the final database |
+| `make antenna-strict` | the strict antenna check of build/cir/final.gds: the kit's antenna deck with each metal counted until diffusion joins the gate's net (over half an hour) |
 | `make fourstate loop-cycles` | the four-state Icarus run and the loop's six cycles |
 | `make reset-assert` | sweeps the fall of `adc_rst_n` on the sample side's gates with cell delays |
 | `make bench-white-box` | the bench with the white-box assertion on the read pause |
