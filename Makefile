@@ -262,7 +262,7 @@ $(BUILD)/4_cts.odb: $(call hash,$(BUILD)/4_1_cts.odb $(SHIFT_SDC) flow/common.tc
 cts: $(BUILD)/4_cts.odb
 
 # Global routing, antennas and fill cells
-$(BUILD)/5_1_grt.odb: $(call hash,$(BUILD)/4_cts.odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/global_route.tcl) \
+$(BUILD)/5_1_grt.odb: $(call hash,$(BUILD)/4_cts.odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/macro_diodes.tcl flow/global_route.tcl) \
                       $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
 	$(call timed,global_route,$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log)
 
@@ -283,7 +283,7 @@ $(BUILD)/5_2_route.spef: $(call hash,$(BUILD)/5_2_route.odb flow/extract.tcl) $(
 
 # Repair on the routed database, in three rounds (flow/eco.tcl)
 $(BUILD)/6_1_eco.odb: $(call hash,$(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef $(FUNC_SDC) flow/common.tcl \
-                        flow/corners.tcl flow/eco.tcl) \
+                        flow/corners.tcl flow/macro_diodes.tcl flow/eco.tcl) \
                       $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
 	$(call timed,eco,ECO_FROM=5_2_route ECO_TO=6_1_eco ECO_ESTIMATE=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_1_eco.log)
 
@@ -291,7 +291,7 @@ $(BUILD)/6_1_eco.spef: $(call hash,$(BUILD)/6_1_eco.odb flow/extract.tcl) $(HASH
 	$(call timed,extract_eco,EXTRACT_FROM=6_1_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_1_extract.log)
 
 $(BUILD)/6_2_eco.odb: $(call hash,$(BUILD)/6_1_eco.odb $(BUILD)/6_1_eco.spef $(FUNC_SDC) flow/common.tcl \
-                        flow/corners.tcl flow/eco.tcl) \
+                        flow/corners.tcl flow/macro_diodes.tcl flow/eco.tcl) \
                       $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
 	$(call timed,eco_2,ECO_FROM=6_1_eco ECO_TO=6_2_eco ECO_ESTIMATE=0 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_2_eco.log)
 
@@ -299,7 +299,7 @@ $(BUILD)/6_2_eco.spef: $(call hash,$(BUILD)/6_2_eco.odb flow/extract.tcl) $(HASH
 	$(call timed,extract_eco_2,EXTRACT_FROM=6_2_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_2_extract.log)
 
 $(BUILD)/6_3_eco.odb: $(call hash,$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco.spef $(FUNC_SDC) flow/common.tcl \
-                        flow/corners.tcl flow/eco.tcl) \
+                        flow/corners.tcl flow/macro_diodes.tcl flow/eco.tcl) \
                       $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
 	$(call timed,eco_3,ECO_FROM=6_2_eco ECO_TO=6_3_eco ECO_ESTIMATE=0 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_3_eco.log)
 
@@ -308,7 +308,7 @@ $(BUILD)/6_3_eco.spef: $(call hash,$(BUILD)/6_3_eco.odb flow/extract.tcl) $(HASH
 
 # Delay cells at the input paths that the rounds left short of hold
 $(BUILD)/6_4_ports.odb: $(call hash,$(BUILD)/6_3_eco.odb $(BUILD)/6_3_eco.spef $(FUNC_SDC) flow/common.tcl \
-                          flow/corners.tcl flow/eco_ports.tcl) \
+                          flow/corners.tcl flow/macro_diodes.tcl flow/eco_ports.tcl) \
                         $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
 	$(call timed,eco_ports,PORT_ECO_FROM=6_3_eco PORT_ECO_TO=6_4_ports $(OPENROAD) flow/eco_ports.tcl 2>&1 | tee $(LOGS)/6_4_ports.log)
 
@@ -322,7 +322,7 @@ $(BUILD)/6_5_trunks.odb: $(call hash,$(BUILD)/6_4_ports.odb flow/common.tcl flow
 eco: $(BUILD)/$(FINISH_FROM).odb
 
 # Final database, DEF, netlist and parasitics
-$(BUILD)/final.odb: $(call hash,$(BUILD)/$(FINISH_FROM).odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/finish.tcl) \
+$(BUILD)/final.odb: $(call hash,$(BUILD)/$(FINISH_FROM).odb $(FUNC_SDC) flow/common.tcl flow/corners.tcl flow/macro_diodes.tcl flow/finish.tcl) \
                     $(METAL_FILL_RULES) $(HASH)/finish_settings.sha \
                     $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
 	$(call timed,finish,$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log)

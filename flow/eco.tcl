@@ -7,6 +7,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/macro_diodes.tcl
 set_thread_count $::env(THREADS)
 set eco_from $::env(ECO_FROM)
 set eco_to $::env(ECO_TO)
@@ -347,6 +348,11 @@ if {$::env(ECO_ESTIMATE)} {
 read_sdc_strict $::env(FUNC_SDC)
 unset_case_analysis $test_controls
 
+# A diode beside each SRAM pin and each gate that an SRAM drives whose net has none there
+# now, as where a repair put a buffer between a driver and an SRAM pin (flow/macro_diodes.tcl)
+insert_macro_diodes macro_diode_${eco_to}
+global_connect
+
 # Legalize new and resized cells with one free site on each side. A resized cell keeps
 # the LOCKED status it was given above, so it is freed here: in runs 005 and 007 the
 # legalizer left resized cells overlapping their neighbours (77 overlaps in the
@@ -525,6 +531,7 @@ global_connect
 check_placement -verbose
 check_supplies
 check_antennas -report_file $::env(REPORTS)/${eco_to}_antennas.rpt
+macro_diode_misses $::env(REPORTS)/${eco_to}_macro_diodes.rpt
 write_db [stage_db $eco_to]
 
 # Report on the placement estimate, on which both rounds end

@@ -21,6 +21,7 @@ set setup_cost 0.5
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/macro_diodes.tcl
 set_thread_count $::env(THREADS)
 set eco_from $::env(PORT_ECO_FROM)
 set eco_to $::env(PORT_ECO_TO)
@@ -115,6 +116,10 @@ foreach chain $chains {
   }
 }
 puts "eco_ports: $added delay cells added"
+# A diode where a delay cell left an SRAM pin or a gate that an SRAM drives without one
+# (flow/macro_diodes.tcl); the new diodes count as added cells for the routing below
+incr added [llength [insert_macro_diodes macro_diode_${eco_to}]]
+global_connect
 
 # Legalize the new cells with the old ones held
 detailed_placement
@@ -179,6 +184,7 @@ global_connect
 check_placement -verbose
 check_supplies
 check_antennas -report_file $::env(REPORTS)/${eco_to}_antennas.rpt
+macro_diode_misses $::env(REPORTS)/${eco_to}_macro_diodes.rpt
 write_db [stage_db $eco_to]
 
 # Report on the placement estimate, as the rounds do

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/macro_diodes.tcl
 set_thread_count $::env(THREADS)
 read_db [stage_db $::env(FINISH_FROM)]
 load_tree_timing 0
@@ -10,6 +11,9 @@ load_tree_timing 0
 if {$::env(DENSITY_FILL)} {
   density_fill -rules $::env(METAL_FILL_RULES)
 }
+
+# The pins of the SRAMs' nets without a diode beside them (flow/macro_diodes.tcl)
+macro_diode_misses $::env(REPORTS)/6_final_macro_diodes.rpt
 
 # Write the views
 write_db $::env(BUILD)/final.odb

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/macro_diodes.tcl
 set_thread_count $::env(THREADS)
 read_db [stage_db 4_cts]
 load_tree_timing
@@ -9,6 +10,13 @@ load_tree_timing
 set test_controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_controls
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Put a diode beside each input of the SRAMs and beside each gate that they drive
+# (flow/macro_diodes.tcl), before the first route
+insert_macro_diodes macro_diode
+global_connect
+detailed_placement
+check_placement -verbose
 
 # Set layers and capacity
 # Crowding Metal2 slows detailed routing, so its capacity is cut most.
@@ -68,6 +76,9 @@ if {$::env(GRT_REPAIR)} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design -slew_margin 10
+  # The repairs may have put a buffer between a driver and an SRAM pin: add the diodes missing
+  insert_macro_diodes macro_diode_grt
+  global_connect
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_congestion_diodes.rpt
 }
@@ -76,6 +87,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 check_supplies
+macro_diode_misses $::env(REPORTS)/5_1_macro_diodes.rpt
 
 write_db [stage_db 5_1_grt]
 
