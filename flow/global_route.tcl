@@ -5,18 +5,19 @@ source flow/corners.tcl
 source flow/macro_diodes.tcl
 set_thread_count $::env(THREADS)
 read_db [stage_db 4_cts]
+# Put a diode beside each input of the SRAMs and beside each gate that they drive
+# (flow/macro_diodes.tcl), before the first route. This precedes the timing setup: with
+# the placement estimate read first, the repair_design below stopped on EST-0104
+# (inconsistent parasitics state).
+insert_macro_diodes macro_diode
+global_connect
+detailed_placement
+check_placement -verbose
 load_tree_timing
 # Lift the test control cases while repairing, so that repair_design buffers them
 set test_controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_controls
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-
-# Put a diode beside each input of the SRAMs and beside each gate that they drive
-# (flow/macro_diodes.tcl), before the first route
-insert_macro_diodes macro_diode
-global_connect
-detailed_placement
-check_placement -verbose
 
 # Set layers and capacity
 # Crowding Metal2 slows detailed routing, so its capacity is cut most.
