@@ -89,6 +89,8 @@ def check(lyrdb, summary, stand):
     fails = []
     standing = []
     unread = []
+    # worst ratio at each gate shape, over the layers' categories
+    worst = {}
     for item in db.each_item():
         category = categories[item.category_id()]
         ratios = marker_ratio(db, item)
@@ -108,6 +110,7 @@ def check(lyrdb, summary, stand):
                 unread.append(line + f": no ratio among {sorted(ratios)}")
                 continue
             ratio = ratios[key]
+            worst[place] = max(worst.get(place, 0.0), ratio)
             line += f": ratio {ratio:.1f} on {layer}"
             (standing if ratio <= stand else fails).append(line)
         else:
@@ -125,8 +128,12 @@ def check(lyrdb, summary, stand):
             out.write(f"stands {line}\n")
         for line in unread:
             out.write(f"unread {line}\n")
+        for place, ratio in sorted(worst.items(), key=lambda entry: -entry[1]):
+            out.write(f"gate shape at {place}: worst ratio {ratio:.1f}\n")
+        over = sum(1 for ratio in worst.values() if ratio > stand)
         out.write(f"markers {len(fails) + len(standing) + len(unread)} fail {len(fails)} "
                   f"stand {len(standing)} unread {len(unread)}\n")
+        out.write(f"gate shapes {len(worst)} over {stand:.0f}: {over}\n")
     print(open(summary).read(), end="")
     if fails or unread:
         print(f"FAIL: strict antenna check: {len(fails)} markers over the limit, {len(unread)} unread")
