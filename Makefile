@@ -93,7 +93,9 @@ export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # missed setup by up to 0.02 ns.
 # The trunk stage (6_5_trunks, flow/trunk_route.tcl) is a trial outside the default flow: its
 # routing did not converge in runs/020.
-export FINISH_FROM ?= 6_4_ports
+export FINISH_FROM ?= 6_5_eco
+# Setup margin of the fourth routed ECO round (6_5_eco)
+export ECO4_SETUP_MARGIN_NS ?= 0.02
 # Bound on the routed ECO's detailed-route iterations (flow/eco.tcl)
 export ECO_ROUTE_ITERATIONS ?= 40
 # Delay cell ahead of an output buffer where the ECO's hold repair leaves an output port
@@ -147,6 +149,11 @@ $(HASH)/views.sha: $(BUILD)/views.done FORCE
 $(HASH)/backend_settings.sha: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(foreach v,$(BACKEND_SETTINGS),'$(v)=$($(v))') > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(HASH)/eco4_settings.sha: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' 'ECO4_SETUP_MARGIN_NS=$(ECO4_SETUP_MARGIN_NS)' > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # FINISH_FROM is hashed for the finish alone, so that finishing from an earlier stage
@@ -311,6 +318,19 @@ $(BUILD)/6_4_ports.odb: $(call hash,$(BUILD)/6_3_eco.odb $(BUILD)/6_3_eco.spef $
                           flow/corners.tcl flow/macro_diodes.tcl flow/eco_ports.tcl) \
                         $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
 	$(call timed,eco_ports,PORT_ECO_FROM=6_3_eco PORT_ECO_TO=6_4_ports $(OPENROAD) flow/eco_ports.tcl 2>&1 | tee $(LOGS)/6_4_ports.log)
+
+$(BUILD)/6_4_ports.spef: $(call hash,$(BUILD)/6_4_ports.odb flow/extract.tcl) $(HASH)/backend_settings.sha
+	$(call timed,extract_ports,EXTRACT_FROM=6_4_ports $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_4_extract.log)
+
+# A fourth round on the port stage's extracted parasitics, with a setup margin of its own
+# (ECO4_SETUP_MARGIN_NS): in runs/021 the port stage read setup -0.01 ns on its extraction and
+# sign-off -0.0135 ns at the aged slow corner on one carrier loop endpoint, which the third
+# round had left.
+$(BUILD)/6_5_eco.odb: $(call hash,$(BUILD)/6_4_ports.odb $(BUILD)/6_4_ports.spef $(FUNC_SDC) flow/common.tcl \
+                        flow/corners.tcl flow/macro_diodes.tcl flow/eco.tcl) $(HASH)/eco4_settings.sha \
+                      $(HASH)/views.sha $(HASH)/settings.sha $(HASH)/backend_settings.sha
+	$(call timed,eco_4,SETUP_MARGIN_NS=$(ECO4_SETUP_MARGIN_NS) ECO_FROM=6_4_ports ECO_TO=6_5_eco ECO_ESTIMATE=0 \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_5_eco.log)
 
 # Clock trunks routed again with via stacks down to their pins (trial, runs/020; make eco
 # FINISH_FROM=6_5_trunks)
