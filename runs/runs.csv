@@ -62,3 +62,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 018-T1,6dcda65 SDC from runs/018 placement,tree stage and shift hold (trial),0.005,0,-0.212,,not run,,,functional hold repair leaves readout inputs hold -0.21 ns at fast with setup met; shift-mode hold stage inserts 92 delay cells incl. the readout inputs: their functional setup -2.11 ns on the placement estimate
 019-readout-inputs-from-the-port,19a6ae0 layout; e62d6f5 sign-off and scripts,signoff (clean make signoff of 19a6ae0 to GDS; make signoff of e62d6f5 in the same build with no stage rebuilt),0.0456,0,0.0559,0,0,1080450,,SIGNOFF PASS; readout inputs from the core_clk port: setup +0.176 ns (aged slow) and hold at least +0.388 ns (fast); clock slew 104.45 ps at typical; trunk report 1265.5 um off layer; detailed route 1777 s at 8 threads; ECO rounds 1061 1098 816 s; port hold stage 0 cells
 020-trunk-via-stacks-trial,c837a2a stage; trials on runs/019 6_4_ports,trunk reroute on the routed database (trial; no sign-off),,,,,not clean,,,trunk nets rerouted on the usual layers: same wire (1265.5 um off layer); Metal4 lowest layer: stalls at 30 markers; stage c837a2a pass 2 stalled at 69 markers (stopped); leaf nets held out: 11 markers then router crash; leaf nets routed in pass 1: 28556 markers
+021-A-sram-antenna-diodes,5be7411 layout; cbc48a9 sign-off,signoff (make signoff from the tree stage of a fresh 44c56b3 build),-0.0135,-0.0135,0.0615,0,0,1095600,,SIGNOFF FAIL on slack alone: u_loop.error_value[11] to loop_freq[5] at aged slow; 2720 SRAM diodes before global route; strict antenna check at detailed route passes (201.5 worst)
+021-B-sram-antenna-diodes,674fda9,signoff (fourth ECO round from layout A's port stage; scripts in a second clone of the same build),0.0330,0,0.0615,0,0,1095700,,SIGNOFF PASS; strict antenna check passes (three standard-cell gates stand at 200.5 to 202.7; baseline 44c56b3: 247.4 242.1 229.3 in lane 0's SRAM); trunk report 1207.7 um off layer in 132 nets

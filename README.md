@@ -11,16 +11,18 @@ AEC-Q100 grade 2.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the final database of runs/019: two columns of four SRAMs with
-the logic between and beside them. Global placement is seeded with each lane's
-logic in a band at its macros' pin edges (flow/lanes.py) and may move it
-out. doc/images/placed.png shows the placement alone.
+The picture shows the final database of runs/021 (layout B): two columns of
+four SRAMs with the logic between and beside them. Global placement is
+seeded with each lane's logic in a band at its macros' pin edges
+(flow/lanes.py) and may move it out. doc/images/placed.png shows the
+placement alone.
 
 ## Status
 
-The block is **not signed off**. runs/019 gives SIGNOFF PASS (below), but
-the trunk report, one of the project scripts, fails: 1,265.5 um of trunk wire
-off Metal4 and Metal5 in 146 nets (Open).
+The block is **not signed off**. runs/021 layout B gives SIGNOFF PASS and
+the strict antenna check passes (three gates stand between 200 and 220), but the trunk report, one of
+the project scripts, fails: 1,207.7 um of trunk wire off Metal4 and Metal5
+in 132 nets (Open).
 
 Release 1.0 is commit 91dad9e, and that release is not signed off: its
 release run, a clean-checkout `make signoff` of that commit
@@ -29,63 +31,67 @@ release run, a clean-checkout `make signoff` of that commit
 after three routed attempts (runs/005, runs/007 with runs/008, runs/010),
 with the best figure of that run and its cause in runs/010.
 
-The latest layout is runs/019, with the readout inputs' latest and earliest
-change both counted from the `core_clk` edge at the block's port (9af0a48), as
-the specification's Targets and Risks give the ranging engine's clock: a fresh
-clone with an empty `build/`, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
-at 19a6ae0, which built every stage to GDS; its sign-off run was stopped when
-the slack check had passed every timing item and failed only the two pending
-rows of the readout inputs' setup, which then had nothing under them. Those
-rows were removed (e62d6f5) and `make signoff` was run again in the same
-build: it rebuilt no stage, since no stage's input changed in content, and ran
-the sign-off command whole and every project script
-(runs/019-readout-inputs-from-the-port.rst). The layout is of 19a6ae0, the
-sign-off and the scripts of e62d6f5, which differs only in signoff/pending.
+The latest layout is runs/021 (runs/021-sram-antenna-diodes.rst). A report
+on the GDS of 44c56b3 found three nets into lane 0's SRAM over the antenna
+limit of 200 once the SRAM's own metal and gates are counted, which neither
+sign-off, check_antennas nor the kit's antenna deck shows. Every input of
+the eight SRAMs and every gate that an SRAM drives now has an
+`sg13g2_antennanp` of its own on its net within 40 um (flow/macro_diodes.tcl:
+2,720 before global routing), and `make antenna-strict` judges the GDS with
+a copy of the kit's deck that counts a layer's metal until diffusion joins
+the gate's net. On a fresh build of 44c56b3 that check fails: three gates
+inside lane 0's SRAM at 247.4, 242.1 and 229.3. Layout A (5be7411's flow)
+missed setup by 0.0135 ns at sign-off on one carrier loop endpoint, and
+674fda9 adds a fourth routed ECO round with a 0.02 ns setup margin.
 
-Its verdict is **SIGNOFF PASS** (28 passed; not applicable: lock, frozen,
-rebuilt, levels, faults, record). Setup is met at every corner in both modes
-(worst +0.046 ns, the `rd_img_done` output, at the aged slow corner; the
-readout inputs +0.176 ns, `rd_img_release`), hold at every corner with each
-input's earliest change from its clock port (+0.056 ns, the `rd_img_sel`
-output; readout inputs at least +0.388 ns), and sign-off's sdc check passes
-the readout budgets against the `core_clk` edge at the port (24 of 24). The
-lock is not compared in the clone, which has no locked limits beside it;
-`signoff run signoff/cir.toml --only lock` in the working checkout at
-e62d6f5 passed (2 of 2). Of the project scripts, only the trunk report fails
-(1,265.5 um off layer in 146 nets), which stays open under its own pending
-row.
+Layout B is a fresh clone of 674fda9 whose build was copied from layout A
+up to the port hold stage (the stages up to the clock trees come from a
+fresh build of 44c56b3, whose inputs to them are the same in content); `make
+signoff THREADS=8 SIGNOFF_FLAGS=--record` built the fourth round, the finish
+and the GDS and ran the sign-off command, and the project scripts ran beside
+it in a second clone of 674fda9 with a copy of that build, with no stage
+rebuilt. Its verdict is **SIGNOFF PASS** (28 passed; not applicable: lock,
+frozen, rebuilt, levels, faults, record). Setup is met at every corner in
+both modes (worst +0.033 ns, the `rd_img_done` output, at the aged slow
+corner; between registers +0.052 ns), hold at every corner with each
+input's earliest change from its clock port (+0.0615 ns, at the fast
+corner), DRC (862 rules, 3 of 3 items), LVS, IR (0.157 %) and power
+(128.84 mW) pass. The lock is not compared in the clone, which has no
+locked limits beside it; `signoff run signoff/cir.toml --only lock` in the
+working checkout passed (2 of 2).
+Of the project scripts, only the trunk report fails, which stays open under
+its own pending row.
 
 runs/020 (trial, runs/020-trunk-via-stacks-trial.rst) rerouted the trunk
 nets on runs/019's routed database and reached no database without routing
-markers, so it has no sign-off. The flow still finishes from the port hold
-stage, and its later commits change no stage that the default flow runs
-(the trial stage flow/trunk_route.tcl is outside it).
+markers; the trial stage flow/trunk_route.tcl stays outside the flow.
 
-The figures in the table are from runs/019 (sign-off and scripts at e62d6f5,
-layout of 19a6ae0) unless another run is named.
+The figures in the table are from runs/021 layout B (layout, sign-off and
+scripts at 674fda9) unless another run is named.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| sustained sample rate, `bench_msps` >= 998.4 | 998.4 | signoff, runs/019, e62d6f5 |
-| 64-lag window while accumulating, `bench_window_cycles` <= 1500 | 712 | signoff, runs/019, e62d6f5 |
-| coverage, 90 % of lines and branches | 99.4 % (332 of 334) | signoff, runs/019, e62d6f5 |
-| mutants | 29 of 30 and 19 of 20 caught (bars 85 % and 70 %); survivors: `s4_valid` and `s2_ref_load` reset removal (unobservable, see Open) | signoff, runs/019, e62d6f5 |
-| setup slack, every corner, both modes | met: +0.046 ns (`rd_img_done` output, aged slow); between registers +0.095 ns | signoff, runs/019, e62d6f5 |
-| readout inputs, 4.74 ns latest and 0.0 ns earliest from the `core_clk` port | met: setup +0.176 ns (`rd_img_release`, aged slow), hold at least +0.388 ns (fast) | signoff, runs/019, e62d6f5 |
-| readout outputs, no credit for clock latency | met: setup +0.046 ns, hold +0.056 ns | signoff, runs/019, e62d6f5 |
-| hold, both modes, all corners, inputs from the clock port | met (+0.056 ns) | signoff, runs/019, e62d6f5 |
-| data slew, capacitance, fanout | met | signoff, runs/019, e62d6f5 |
-| clock slew and clock skew at port registers | met: slew 104.45 ps at typical (at most 150) | signoff, runs/019, e62d6f5 |
-| clock domain crossings | pass | signoff, runs/019, e62d6f5 |
-| DRC, LVS, routing, parasitics, antenna, IR, power | pass: DRC (0 violations, 3,123 s), LVS, routing, parasitics, antenna, IR (0.12 %), power 128.63 mW on the workload | signoff, runs/019, e62d6f5 |
-| scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, shift run of every chain passes | scan report, runs/019 |
-| carrier loop within six cycles | 6 (`make loop-cycles`) | runs/019 |
-| trunk on Metal4 and Metal5 at double width | 1,265.5 um off layer in 146 nets (open) | trunk report, runs/019 |
-| transitions, data 0.6 ns and clock 0.3 ns | met: data 0.496 ns, clock 0.252 ns at the aged slow corner | transition report, runs/019 |
-| four-state, final netlist | passes on RTL and final netlist | fourstate, runs/019 |
-| sample-side reset in traffic, gates with cell delays | passes at the fast and slow corners (1,419 resets) | reset-assert, runs/019 |
-| read pause (white-box assertion) | passes in all 12 bench runs | bench-white-box, runs/019 |
-| hand-off models against flat timing | every view reads back, within 1.4 ps of flat timing | handoff-check, runs/019 |
+| sustained sample rate, `bench_msps` >= 998.4 | 998.4 | signoff, runs/021 B, 674fda9 |
+| 64-lag window while accumulating, `bench_window_cycles` <= 1500 | 712 | signoff, runs/021 B, 674fda9 |
+| coverage, 90 % of lines and branches | 99.4 % (332 of 334) | signoff, runs/021 B, 674fda9 |
+| mutants | 29 of 30 and 19 of 20 caught (bars 85 % and 70 %); survivors: `s4_valid` and `s2_ref_load` reset removal (unobservable, see Open) | signoff, runs/021 B, 674fda9 |
+| setup slack, every corner, both modes | met: +0.033 ns (`rd_img_done` output, aged slow); between registers +0.052 ns | signoff, runs/021 B, 674fda9 |
+| readout inputs, 4.74 ns latest and 0.0 ns earliest from the `core_clk` port | met: the slack and sdc checks pass at every corner (24 of 24 budgets); the worst input path's figure was not read in this run (runs/019: setup +0.176 ns, hold at least +0.388 ns) | signoff, runs/021 B, 674fda9 |
+| readout outputs, no credit for clock latency | met: setup +0.033 ns (`rd_img_done`) | signoff, runs/021 B, 674fda9 |
+| hold, both modes, all corners, inputs from the clock port | met (+0.0615 ns, fast) | signoff, runs/021 B, 674fda9 |
+| data slew, capacitance, fanout | met | signoff, runs/021 B, 674fda9 |
+| clock slew and clock skew at port registers | met: slew 122.54 ps at typical (at most 150) | signoff, runs/021 B, 674fda9 |
+| clock domain crossings | pass | signoff, runs/021 B, 674fda9 |
+| DRC, LVS, routing, parasitics, antenna, IR, power | pass: DRC (862 rules, 4,047 s), LVS, routing, parasitics, antenna, IR (0.157 %), power 128.84 mW on the workload | signoff, runs/021 B, 674fda9 |
+| antenna on the layout, SRAMs' own metal and gates counted (strict antenna check, limit 200; up to 220 stands) | pass: no gate over 220; three standard-cell gates on nets that no SRAM touches stand at 200.5, 201.5 and 202.7, the last the delay cell at input port `rd_img_release` (see Open) (baseline, a fresh build of 44c56b3: three gates inside lane 0's SRAM at 247.4, 242.1 and 229.3) | antenna-strict, runs/021 B, 674fda9 |
+| scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, shift run of every chain passes | scan report, runs/021 B |
+| carrier loop within six cycles | 6 (`make loop-cycles`) | runs/021 B |
+| trunk on Metal4 and Metal5 at double width | 1,207.7 um off layer in 132 nets (open) | trunk report, runs/021 B |
+| transitions, data 0.6 ns and clock 0.3 ns | met: data 0.495 ns, clock 0.273 ns at the aged slow corner | transition report, runs/021 B |
+| four-state, final netlist | passes on RTL and final netlist | fourstate, runs/021 B |
+| sample-side reset in traffic, gates with cell delays | passes at the fast and slow corners (1,419 resets) | reset-assert, runs/021 B |
+| read pause (white-box assertion) | passes in all 12 bench runs | bench-white-box, runs/021 B |
+| hand-off models against flat timing | every view reads back, within 1.6 ps of flat timing | handoff-check, runs/021 B |
 
 ### RTL freeze
 
@@ -194,18 +200,33 @@ Resets).
   +0.176 ns at the aged slow corner (runs/018: -1.662 ns with the latest
   change from the mean arrival), hold at least +0.388 ns at the fast one;
   the scan inputs' functional setup at least +0.207 ns.
-- SIGNOFF PASS of the sign-off command on runs/019 (layout of 19a6ae0 from
-  an empty build, sign-off of e62d6f5 in the same build with no stage
-  rebuilt). The block is not signed off while the trunk report fails (Open).
-- CI: a dry run of `.ci/run` on a fresh clone of 352388f with an empty HOME
-  passed in 2,323 s (`THREADS=8`, beside a routing trial of runs/020 at 6
-  threads); earlier, d4c7873 passed in 2,089 s. The later commits change the
-  run record, runs.csv and this README.
+- SRAM antennas (4e7c6d0, 5be7411): each input of the eight SRAMs and each
+  gate that an SRAM drives gets an `sg13g2_antennanp` of its own on its net
+  within 40 um before global routing (2,720 in runs/021), and each later
+  stage adds any that its repairs left missing (flow/macro_diodes.tcl). The
+  strict antenna check (`make antenna-strict`, ddb3c83, cbc48a9) judges the
+  GDS with the SRAMs' own metal and gates: on a fresh build of 44c56b3 it
+  fails three gates inside lane 0's SRAM (247.4, 242.1, 229.3, against 200);
+  on runs/021 B it passes, with three gates on nets that no SRAM touches
+  standing at 200.5 to 202.7. Its fault run (three small layouts) is in
+  CI.
+- Setup after the ECO rounds: a fourth routed round on the port stage's
+  extraction with a 0.02 ns setup margin (674fda9) met setup at sign-off in
+  runs/021 B (+0.033 ns), where layout A, without it, missed by 0.0135 ns.
+- SIGNOFF PASS of the sign-off command on runs/021 B (674fda9; stages up to
+  the clock trees from a fresh build of 44c56b3, the rest built in the
+  run's own clones, see runs/021). The block is not signed off while the
+  trunk report fails (Open).
+- CI: dry runs of `.ci/run` on fresh clones with an empty HOME
+  (`THREADS=8`): ddb3c83 passed in 2,358 s, cbc48a9 in 2,281 s and 674fda9
+  was running when these figures were written (its result is in the
+  closing note of this work). The later commits change the run records, runs.csv, the layout
+  picture and this README.
 
 ### Open
-- Trunk: 1,265.5 um off Metal4 and Metal5 in 146 nets (runs/019; runs/018:
-  1,363.5 um in 144 nets): 775.0 um pin escapes, 344.1 um local connections,
-  146.3 um jogs. Read on runs/015: every ECO round reroutes all trunk nets
+- Trunk: 1,207.7 um off Metal4 and Metal5 in 132 nets (runs/021 B: 613.9 um
+  pin escapes, 361.2 um local connections, 232.6 um jogs; runs/019: 1,265.5
+  um in 146 nets). Read on runs/015: every ECO round reroutes all trunk nets
   whole, an incremental global route put one trunk net's guide on Metal3,
   trunks crowd the Metal4 columns at macro edges, and pin escapes step round
   the grid's via stacks. None of the proposed fixes has been run through
@@ -215,8 +236,8 @@ Resets).
   to the pins only by vias, it stalls at 30 markers, and the trial stage
   flow/trunk_route.tcl (a second pass on the usual layers) stalled at 69.
   Holding the leaf clock nets out of the first pass left 11 markers and then
-  crashed the router; routing them in it too gave 28,556 markers. The stage is outside the flow. The item stays in
-  signoff/pending.
+  crashed the router; routing them in it too gave 28,556 markers. The stage
+  is outside the flow. The item stays in signoff/pending.
 - Rebuffer chains: setup repair no longer uses the rebuffer move after the
   clock tree (`repair_setup`), and no chain of three formed in runs/015,
   runs/016 or runs/017 (placement, tree and global route stages' counts).
@@ -226,21 +247,34 @@ Resets).
 - The routed ECO's own setup figure is optimistic: its moves make nets that it
   reads without wire. It judges the nets it changed on the placement estimate
   for slew only.
-- Readout branch: the clock report of runs/019 gives the branch's 50
-  registers a mean late arrival of 1.440 ns at the aged slow corner, against
-  the plan's 1.5 ns, spread from 1.071 to 1.596 ns; the tree stage read
-  1.780 ns on the placement estimate. The outputs and inputs meet their
+- Readout branch: the clock report of runs/021 B gives the branch's 50
+  registers a mean late arrival of 1.458 ns at the aged slow corner, against
+  the plan's 1.5 ns, spread from 1.089 to 1.605 ns (runs/019: 1.440 ns). The outputs and inputs meet their
   budgets.
 - The ECO's useful skew can take a readout input register (runs/019:
   `u_control.release_seen`, 0.341 ns later), which costs that input's hold;
   sign-off reads the readout inputs' hold at the fast corner as at least
   +0.388 ns in that run.
 - The flow's stage summaries after routing, on the placement estimate, read
-  setup -0.265 ns at readout outputs and hold -0.152 ns at `scan_in[7]`,
-  where sign-off on the extracted parasitics reads both as met (runs/019).
-  The port hold stage (flow/eco_ports.tcl, 19a6ae0), which reads the
-  extracted parasitics, found no input short of hold and added no cell in
-  runs/019; it stays in the flow as its last ECO stage.
+  setup -0.264 ns and hold -0.152 ns (runs/021 B; runs/019: -0.265 and
+  -0.152 ns at readout outputs and `scan_in[7]`), where sign-off on the
+  extracted parasitics reads both as met. The port hold stage
+  (flow/eco_ports.tcl), which reads the extracted parasitics, added no delay
+  cell in runs/019 or runs/021.
+- SRAM diodes: in runs/021 the diode of lane 1's SRAM pin `A_DIN[11]` (a
+  tie net) was legalized 58.6 um from the pin, beyond the flow's 40 um, and
+  every later stage added one more that the legalizer, with the other cells
+  held, also placed beyond 40 um: the finish reports 1 of 2,720 pins
+  without a diode within 40 um. Each such addition reroutes the 352 trunk
+  nets in that stage (the port stage took 914 s for it). The strict check,
+  not the distance, judges the layout.
+- Input ports carry no diode: the delay cell `hold32241` at input port
+  `rd_img_release` stands at 202.7 in the strict antenna check of runs/021 B
+  (limit 200; up to 220 stands), counted on the block's wire alone, since
+  its driver lies outside the block. The chip's wire to the port adds to it.
+- The sign-off margin of the fourth ECO round (0.02 ns) comes from one
+  endpoint in one run: layout A's sign-off read it 0.0035 ns worse than the
+  flow's extraction.
 - Mutants `s4_valid` and `s2_ref_load` reset removal survive: each register
   reloads every cycle from a reset register while the clock runs in reset, so
   no legal test shows them.
@@ -268,7 +302,7 @@ SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 |---|---|
 | `make place` | derives the aged views, synthesizes and places into build/cir/ |
 | `make finish gds` | continues through clock trees, routing and fill to build/cir/final.odb, .def, .v, .spef and final.gds |
-| `make eco` | repairs slew, setup and hold on the routed database in three rounds: on its extracted parasitics and the placement estimate, then twice on the parasitics extracted after the round before, with useful skew first; each round buffers the nets still near the slew limit; then gives each input path still short of hold delay cells at its endpoint where its setup allows (flow/eco_ports.tcl) |
+| `make eco` | repairs slew, setup and hold on the routed database in three rounds: on its extracted parasitics and the placement estimate, then twice on the parasitics extracted after the round before, with useful skew first; each round buffers the nets still near the slew limit; then gives each input path still short of hold delay cells at its endpoint where its setup allows (flow/eco_ports.tcl), and repairs once more on that stage's extraction with a 0.02 ns setup margin |
 | `make signoff` | rebuilds everything, runs `signoff run signoff/cir.toml` and then every project script (`make -k`) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan-report scan-shift` | traces the eight chains and flushes a pattern through each in `shift` |
