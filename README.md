@@ -20,8 +20,8 @@ placement alone.
 ## Status
 
 The block is **not signed off**. runs/021 layout B gives SIGNOFF PASS and
-the strict antenna check passes (three gates stand between 200 and 220), but the trunk report, one of
-the project scripts, fails: 1,207.7 um of trunk wire off Metal4 and Metal5
+the strict antenna check passes (three gates stand between 200 and 220),
+but the trunk report, one of the project scripts, fails: 1,207.7 um of trunk wire off Metal4 and Metal5
 in 132 nets (Open).
 
 Release 1.0 is commit 91dad9e, and that release is not signed off: its
@@ -219,8 +219,7 @@ Resets).
   trunk report fails (Open).
 - CI: dry runs of `.ci/run` on fresh clones with an empty HOME
   (`THREADS=8`): ddb3c83 passed in 2,358 s, cbc48a9 in 2,281 s and 674fda9
-  was running when these figures were written (its result is in the
-  closing note of this work). The later commits change the run records, runs.csv, the layout
+  in 2,352 s. The later commits change the run records, runs.csv, the layout
   picture and this README.
 
 ### Open
