@@ -11,10 +11,9 @@ cleared, so every gate is judged by Ant.b.
 
 Commands (run with $PYTHON_EXE, which has the klayout module):
   deck KIT_DECK OUT        write the strict copy of KIT_DECK; each edit must match
-  check LYRDB SUMMARY      read the deck's report; fail on any marker, except Ant.b markers
-                           whose ratio is at most --stand (220), which stand and are listed:
-                           the request for this check lets a ratio up to 220 stand against
-                           the limit of 200
+  check LYRDB SUMMARY      read the deck's report and apply the check's rule: Ant.b markers
+                           whose ratio is at most --stand (220) stand against the limit of
+                           200 and are listed; any other marker fails
   fault DIR                write small layouts to DIR that the check must pass or fail
   The deck is run by klayout -b -r (mk/antenna.mk).
 

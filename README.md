@@ -21,8 +21,8 @@ placement alone.
 
 The block is **not signed off**. runs/021 layout B gives SIGNOFF PASS and
 the strict antenna check passes (three gates stand between 200 and 220),
-but the trunk report, one of the project scripts, fails: 1,207.7 um of trunk wire off Metal4 and Metal5
-in 132 nets (Open).
+but the trunk report, one of the project scripts, fails: 1,207.7 um of
+trunk wire off Metal4 and Metal5 in 132 nets (Open).
 
 Release 1.0 is commit 91dad9e, and that release is not signed off: its
 release run, a clean-checkout `make signoff` of that commit
@@ -31,27 +31,24 @@ release run, a clean-checkout `make signoff` of that commit
 after three routed attempts (runs/005, runs/007 with runs/008, runs/010),
 with the best figure of that run and its cause in runs/010.
 
-The latest layout is runs/021 (runs/021-sram-antenna-diodes.rst). A report
-on the GDS of 44c56b3 found three nets into lane 0's SRAM over the antenna
-limit of 200 once the SRAM's own metal and gates are counted, which neither
-sign-off, check_antennas nor the kit's antenna deck shows. Every input of
-the eight SRAMs and every gate that an SRAM drives now has an
-`sg13g2_antennanp` of its own on its net within 40 um (flow/macro_diodes.tcl:
-2,720 before global routing), and `make antenna-strict` judges the GDS with
-a copy of the kit's deck that counts a layer's metal until diffusion joins
-the gate's net. On a fresh build of 44c56b3 that check fails: three gates
-inside lane 0's SRAM at 247.4, 242.1 and 229.3. Layout A (5be7411's flow)
-missed setup by 0.0135 ns at sign-off on one carrier loop endpoint, and
-674fda9 adds a fourth routed ECO round with a 0.02 ns setup margin.
+The latest layout is runs/021 layout B (runs/021-sram-antenna-diodes.rst).
+Every input of the eight SRAMs and every gate that an SRAM drives has an
+`sg13g2_antennanp` of its own on its net (flow/macro_diodes.tcl; 2,720
+placed before global routing), within 40 um at every pin but one (Open).
+`make antenna-strict` judges the GDS with a copy of the kit's antenna deck
+that counts a layer's metal until diffusion joins the gate's net, so the
+SRAMs' own metal and gates count. The routed ECO runs in four rounds, the
+last on the port hold stage's extraction with a 0.02 ns setup margin.
 
-Layout B is a fresh clone of 674fda9 whose build was copied from layout A
-up to the port hold stage (the stages up to the clock trees come from a
-fresh build of 44c56b3, whose inputs to them are the same in content); `make
-signoff THREADS=8 SIGNOFF_FLAGS=--record` built the fourth round, the finish
-and the GDS and ran the sign-off command, and the project scripts ran beside
-it in a second clone of 674fda9 with a copy of that build, with no stage
-rebuilt. Its verdict is **SIGNOFF PASS** (28 passed; not applicable: lock,
-frozen, rebuilt, levels, faults, record). Setup is met at every corner in
+Layout B is a fresh clone of 674fda9 whose build was copied from runs/021
+layout A (a build of 5be7411's flow) up to the port hold stage (the stages
+up to the clock trees come from a fresh build of 44c56b3, whose inputs to
+them are the same in content); `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` built the fourth round, the finish and the GDS and
+ran the sign-off command, and the project scripts ran beside it in a second
+clone of 674fda9 with a copy of that build, with no stage rebuilt. Its
+verdict is **SIGNOFF PASS** (28 passed; not applicable: lock, frozen,
+rebuilt, levels, faults, record). Setup is met at every corner in
 both modes (worst +0.033 ns, the `rd_img_done` output, at the aged slow
 corner; between registers +0.052 ns), hold at every corner with each
 input's earliest change from its clock port (+0.0615 ns, at the fast
@@ -83,7 +80,7 @@ scripts at 674fda9) unless another run is named.
 | clock slew and clock skew at port registers | met: slew 122.54 ps at typical (at most 150) | signoff, runs/021 B, 674fda9 |
 | clock domain crossings | pass | signoff, runs/021 B, 674fda9 |
 | DRC, LVS, routing, parasitics, antenna, IR, power | pass: DRC (862 rules, 4,047 s), LVS, routing, parasitics, antenna, IR (0.157 %), power 128.84 mW on the workload | signoff, runs/021 B, 674fda9 |
-| antenna on the layout, SRAMs' own metal and gates counted (strict antenna check, limit 200; up to 220 stands) | pass: no gate over 220; three standard-cell gates on nets that no SRAM touches stand at 200.5, 201.5 and 202.7, the last the delay cell at input port `rd_img_release` (see Open) (baseline, a fresh build of 44c56b3: three gates inside lane 0's SRAM at 247.4, 242.1 and 229.3) | antenna-strict, runs/021 B, 674fda9 |
+| antenna on the layout, SRAMs' own metal and gates counted (strict antenna check, limit 200; up to 220 stands) | pass: no gate over 220; three standard-cell gates on nets that no SRAM touches stand at 200.5, 201.5 and 202.7, the last the delay cell at input port `rd_img_release` (see Open) | antenna-strict, runs/021 B, 674fda9 |
 | scan: 8 chains within 5 %, one lockup at most | 948 to 949 flops, 2 lockups, shift run of every chain passes | scan report, runs/021 B |
 | carrier loop within six cycles | 6 (`make loop-cycles`) | runs/021 B |
 | trunk on Metal4 and Metal5 at double width | 1,207.7 um off layer in 132 nets (open) | trunk report, runs/021 B |
@@ -202,17 +199,15 @@ Resets).
   the scan inputs' functional setup at least +0.207 ns.
 - SRAM antennas (4e7c6d0, 5be7411): each input of the eight SRAMs and each
   gate that an SRAM drives gets an `sg13g2_antennanp` of its own on its net
-  within 40 um before global routing (2,720 in runs/021), and each later
-  stage adds any that its repairs left missing (flow/macro_diodes.tcl). The
-  strict antenna check (`make antenna-strict`, ddb3c83, cbc48a9) judges the
-  GDS with the SRAMs' own metal and gates: on a fresh build of 44c56b3 it
-  fails three gates inside lane 0's SRAM (247.4, 242.1, 229.3, against 200);
-  on runs/021 B it passes, with three gates on nets that no SRAM touches
-  standing at 200.5 to 202.7. Its fault run (three small layouts) is in
-  CI.
+  before global routing (2,720 in runs/021), and each later stage adds any
+  that its repairs left missing (flow/macro_diodes.tcl); the one pin without
+  a diode within 40 um is in Open. The strict antenna check (`make
+  antenna-strict`, ddb3c83, cbc48a9) judges the GDS with the SRAMs' own
+  metal and gates counted and passes on runs/021 B (table). Its fault run
+  (three small layouts) is in CI.
 - Setup after the ECO rounds: a fourth routed round on the port stage's
-  extraction with a 0.02 ns setup margin (674fda9) met setup at sign-off in
-  runs/021 B (+0.033 ns), where layout A, without it, missed by 0.0135 ns.
+  extraction with a 0.02 ns setup margin (674fda9); setup is met at sign-off
+  in runs/021 B (table).
 - SIGNOFF PASS of the sign-off command on runs/021 B (674fda9; stages up to
   the clock trees from a fresh build of 44c56b3, the rest built in the
   run's own clones, see runs/021). The block is not signed off while the
@@ -271,9 +266,9 @@ Resets).
   `rd_img_release` stands at 202.7 in the strict antenna check of runs/021 B
   (limit 200; up to 220 stands), counted on the block's wire alone, since
   its driver lies outside the block. The chip's wire to the port adds to it.
-- The sign-off margin of the fourth ECO round (0.02 ns) comes from one
-  endpoint in one run: layout A's sign-off read it 0.0035 ns worse than the
-  flow's extraction.
+- The fourth ECO round's setup margin (0.02 ns) rests on one endpoint in
+  one run (runs/021), which sign-off read 0.0035 ns worse than the flow's
+  extraction.
 - Mutants `s4_valid` and `s2_ref_load` reset removal survive: each register
   reloads every cycle from a reset register while the clock runs in reset, so
   no legal test shows them.
