@@ -213,9 +213,11 @@ Resets).
   run's own clones, see runs/021). The block is not signed off while the
   trunk report fails (Open).
 - CI: dry runs of `.ci/run` on fresh clones with an empty HOME
-  (`THREADS=8`): ddb3c83 passed in 2,358 s, cbc48a9 in 2,281 s and 674fda9
-  in 2,352 s. The later commits change the run records, runs.csv, the
-  layout picture, the text of the trunk report's pending row and this README.
+  (`THREADS=8`): ddb3c83 passed in 2,358 s, cbc48a9 in 2,281 s, 674fda9
+  in 2,352 s and ae2643a in 2,237 s. The commits between 674fda9 and
+  ae2643a change the run records, runs.csv, the layout picture, the text of
+  the trunk report's pending row, this README and a docstring; the later
+  ones change this README only.
 
 ### Open
 - Trunk: 1,207.7 um off Metal4 and Metal5 in 132 nets (runs/021 B: 613.9 um
